@@ -37,18 +37,17 @@ function_group() {
 }
 
 # Flow through placement, own checks and early sign-off. The top is placed
-# with the views of the placed partition, since CI does not route.
-views=build/band_engine/views_placed
+# with the views of the placed partition, as in the full build.
 flow_group() {
     run_step flow place_band_engine make place-band_engine THREADS="$threads" || return 1
     run_step flow check_band_engine make check-band_engine THREADS="$threads"
     run_step flow check_band_engine_bad make check-band_engine-bad THREADS="$threads"
     run_step flow early_band_engine make early-band_engine THREADS="$threads"
     run_step flow views_band_engine make views-placed-band_engine THREADS="$threads" || return 1
-    run_step flow place_rtsa make place-rtsa THREADS="$threads" RTSA_BAND_VIEWS="$views" || return 1
-    run_step flow check_rtsa make check-rtsa THREADS="$threads" RTSA_BAND_VIEWS="$views"
-    run_step flow check_rtsa_bad make check-rtsa-bad THREADS="$threads" RTSA_BAND_VIEWS="$views"
-    run_step flow early_rtsa make early-rtsa THREADS="$threads" RTSA_BAND_VIEWS="$views"
+    run_step flow place_rtsa make place-rtsa THREADS="$threads" || return 1
+    run_step flow check_rtsa make check-rtsa THREADS="$threads"
+    run_step flow check_rtsa_bad make check-rtsa-bad THREADS="$threads"
+    run_step flow early_rtsa make early-rtsa THREADS="$threads"
 }
 
 # Run both groups side by side

@@ -1,10 +1,11 @@
 # band_engine fill and final database
 
 source flow/common/stage.tcl
+source flow/common/eco.tcl
 set build $::env(BAND_BUILD)
 
-puts "== open $build/7_2_route.odb"
-read_db $build/7_2_route.odb
+puts "== open $build/7_3_eco.odb"
+read_db $build/7_3_eco.odb
 read_corner_libraries slow
 
 # Fill every free site with decap first and fillers after. Each Vt needs its own, since the placer fills beside a cell with its implant.
@@ -34,11 +35,4 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build/final/6_final.v
 
 # extract with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-file delete $build/final/6_final.spef
-write_spef $build/final/6_final.spef
-if {![file exists $build/final/6_final.spef]} {
-  error "no parasitics extracted"
-}
-puts "== wrote $build/final/6_final.spef"
+extract_to $build/final/6_final.spef

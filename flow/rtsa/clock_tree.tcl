@@ -6,6 +6,7 @@ source flow/rtsa/corners.tcl
 set build $::env(RTSA_BUILD)
 
 open_top_corners $build/5_4_place.odb slow
+check_band_abstract $::env(RTSA_BAND_VIEWS)/band_engine.lef
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers -] -clock M4-M7
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

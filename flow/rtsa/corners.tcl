@@ -26,3 +26,70 @@ proc read_extracted {spef corners} {
     read_spef -corner $corner $spef
   }
 }
+
+# The top is placed with the placed partition's abstract. Stop unless the abstract in the given LEF has the same size, pin shapes and obstructed layers as the partition master in the database.
+proc check_band_abstract {lef} {
+  set source [open $lef]
+  set text [read $source]
+  close $source
+  set master [[ord::get_db] findMaster band_engine]
+  if {$master eq "NULL"} {
+    error "no band_engine master in the database"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set differences {}
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "no SIZE in $lef"
+  }
+  if {round($width * $dbu) != [$master getWidth] || round($height * $dbu) != [$master getHeight]} {
+    lappend differences "size $width x $height um"
+  }
+  # pins: layer and rectangles of each, in database units
+  set lef_pins [dict create]
+  foreach {match name body} [regexp -all -inline {\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1} $text] {
+    set shapes {}
+    set layer ""
+    foreach line [split $body \n] {
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        continue
+      }
+      if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+        lappend shapes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+      }
+    }
+    dict set lef_pins $name [lsort $shapes]
+  }
+  set db_pins [dict create]
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set db_pins [$mterm getName] [lsort $shapes]
+  }
+  if {[lsort [dict keys $lef_pins]] ne [lsort [dict keys $db_pins]]} {
+    lappend differences "pin names"
+  } else {
+    dict for {name shapes} $lef_pins {
+      if {[dict get $db_pins $name] ne $shapes} {
+        lappend differences "pin $name"
+      }
+    }
+  }
+  # obstructed layers
+  set lef_layers {}
+  if {[regexp {\n\s*OBS(.*?)\n\s*END\s*\n} $text -> body]} {
+    set lef_layers [lsort -unique [regexp -all -inline -- {LAYER\s+\S+} $body]]
+    set lef_layers [lsort -unique [lmap item $lef_layers {lindex $item 1}]]
+  }
+  set db_layers [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
+  if {$lef_layers ne $db_layers} {
+    lappend differences "obstructed layers [join $lef_layers ,] against [join $db_layers ,]"
+  }
+  if {[llength $differences]} {
+    error "the routed partition's abstract $lef differs from the one the top was placed with: [join $differences {; }]"
+  }
+  puts "== routed partition abstract matches the placed one: [dict size $lef_pins] pins, obstructions on [join $lef_layers ,]"
+}

@@ -3,8 +3,8 @@
 source flow/common/stage.tcl
 set build $::env(RTSA_BUILD)
 
-puts "== open $build/6_4_route.odb"
-read_db $build/6_4_route.odb
+puts "== open $build/6_4_eco.odb"
+read_db $build/6_4_eco.odb
 
 # Decap takes every gap that it fits, filler the rest. Each gap gets the Vt of
 # its neighbours' implant, so every flavour in use is offered.

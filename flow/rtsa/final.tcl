@@ -1,6 +1,7 @@
 # rtsa final database
 
 source flow/common/stage.tcl
+source flow/common/eco.tcl
 set build $::env(RTSA_BUILD)
 
 puts "== open $build/6_5_fill.odb"
@@ -9,5 +10,17 @@ file mkdir $build/final
 
 # The GDS is streamed from the DEF, beside the database.
 write_def $build/final/6_final.def
-write_verilog $build/final/6_final.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final/6_final.v
 save_stage $build/final/6_final.odb
+
+# Extract last, since extraction drops the router's patches.
+read_corner_libraries slow
+extract_to $build/final/6_final.spef

@@ -5,14 +5,20 @@ PLACE_TARGETS += place-rtsa
 CHECK_TARGETS += check-rtsa
 EARLY_TARGETS += early-rtsa
 
-RTSA := build/rtsa
+RTSA ?= build/rtsa
 
 # partition views, database and layout
-RTSA_BAND_VIEWS ?= build/band_engine/views
-RTSA_BAND_LEF ?= $(RTSA_BAND_VIEWS)/band_engine.lef
-RTSA_BAND_LIB ?= $(RTSA_BAND_VIEWS)/band_engine_slow.lib
-RTSA_BAND_DB ?= build/band_engine/5_4_place.odb
-RTSA_BAND_GDS ?= build/band_engine/final/6_final.gds
+# The top is synthesized and placed with the views of the placed partition, so
+# that it can start while the partition is routed. Its clock trees, routing and
+# sign-off use the routed partition's views, and the tree stage first checks
+# that the routed abstract has the size, pins and obstructions of the placed one.
+RTSA_PLACE_VIEWS ?= $(BAND)/views_placed
+RTSA_BAND_VIEWS ?= $(BAND)/views
+RTSA_BAND_LEF := $(RTSA_PLACE_VIEWS)/band_engine.lef
+RTSA_BAND_LIB := $(RTSA_PLACE_VIEWS)/band_engine_slow.lib
+RTSA_FINAL_LEF := $(RTSA_BAND_VIEWS)/band_engine.lef
+RTSA_BAND_DB ?= $(BAND)/5_4_place.odb
+RTSA_BAND_GDS ?= $(BAND)/final/6_final.gds
 
 $(RTSA)/stamps/%.sum: % FORCE
 	@mkdir -p $(@D)
@@ -76,8 +82,8 @@ $(RTSA)/5_4_place.odb: $(call rtsa_sums,flow/rtsa/detail_place.tcl) $(RTSA)/5_3_
 	$(rtsa_stage)
 
 # clock trees and their repair, timed with every corner's partition view
-RTSA_TREE_COMMON := $(call rtsa_sums,flow/rtsa/corners.tcl) $(RTSA_COMMON) \
-  $(RTSA_BAND_VIEWS)/band_engine_fast.lib $(RTSA_BAND_VIEWS)/band_engine_typical.lib
+RTSA_TREE_COMMON := $(call rtsa_sums,flow/rtsa/corners.tcl) $(RTSA_COMMON) $(RTSA_FINAL_LEF) \
+  $(foreach corner,slow fast typical,$(RTSA_BAND_VIEWS)/band_engine_$(corner).lib)
 $(RTSA)/6_1_cts.odb: $(call rtsa_sums,flow/rtsa/clock_tree.tcl) $(RTSA)/5_4_place.odb $(RTSA_TREE_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_2_repair.odb: $(call rtsa_sums,flow/rtsa/clock_repair.tcl) $(RTSA)/6_1_cts.odb $(RTSA_TREE_COMMON)
@@ -86,11 +92,17 @@ $(RTSA)/6_2_repair.odb: $(call rtsa_sums,flow/rtsa/clock_repair.tcl) $(RTSA)/6_1
 # routing and fill
 $(RTSA)/6_3_grt.odb: $(call rtsa_sums,flow/rtsa/global_route.tcl) $(RTSA)/6_2_repair.odb $(RTSA_TREE_COMMON)
 	$(rtsa_stage)
+$(RTSA)/6_4_route.odb: private THREADS = $(ROUTE_THREADS)
 $(RTSA)/6_4_route.odb: $(call rtsa_sums,flow/rtsa/detail_route.tcl) $(RTSA)/6_3_grt.odb $(RTSA_COMMON)
 	$(rtsa_stage)
-$(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_route.odb $(RTSA_COMMON)
+$(RTSA)/6_4_extract.spef: $(call rtsa_sums,flow/rtsa/extract.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb
 	$(rtsa_stage)
-$(RTSA)/final/6_final.odb: $(call rtsa_sums,flow/rtsa/final.tcl) $(RTSA)/6_5_fill.odb $(RTSA_COMMON)
+$(RTSA)/6_4_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(RTSA)/6_4_eco.odb: $(call rtsa_sums,flow/rtsa/eco.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb $(RTSA)/6_4_extract.spef $(RTSA_TREE_COMMON)
+	$(rtsa_stage)
+$(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_eco.odb $(RTSA_COMMON)
+	$(rtsa_stage)
+$(RTSA)/final/6_final.odb: $(call rtsa_sums,flow/rtsa/final.tcl flow/common/eco.tcl) $(RTSA)/6_5_fill.odb $(RTSA_COMMON)
 	$(rtsa_stage)
 
 # GDS from the final DEF with the cells' and the partition's layouts
@@ -98,10 +110,10 @@ $(RTSA)/final/6_final.odb: $(call rtsa_sums,flow/rtsa/final.tcl) $(RTSA)/6_5_fil
 # written there. The partition's register files have no layout.
 RTSA_KIT := $(FLOW_HOME)/platforms/asap7
 RTSA_LEFS := $(RTSA_KIT)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(RTSA_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(RTSA_BAND_LEF))
+  $(foreach vt,L R SL,$(RTSA_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(RTSA_FINAL_LEF))
 RTSA_LAYOUTS := $(foreach vt,L R SL,$(RTSA_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(RTSA_BAND_GDS))
 
-$(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_BAND_LEF)
+$(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_FINAL_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(RTSA_KIT)/KLayout/asap7.lyt \
 	  --output $(RTSA)/final/rtsa.lyt --lef-files $(RTSA_LEFS) --reference-dir $(RTSA)/final
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rtsa -rd in_def=$(RTSA)/final/6_final.def \
@@ -109,7 +121,7 @@ $(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_BAN
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RTSA)/logs/6_final_gds.log | sed -n '/ERROR\|WARNING/p'
 
 # reports with clock trees, at every corner
-RTSA_TREE_STAGES := 6_1_cts 6_2_repair 6_3_grt 6_4_route 6_5_fill
+RTSA_TREE_STAGES := 6_1_cts 6_2_repair 6_3_grt 6_4_route 6_4_eco 6_5_fill
 RTSA_TREE_REPORTS := $(patsubst %,$(RTSA)/reports/%.txt,$(RTSA_TREE_STAGES) 6_final)
 $(RTSA_TREE_REPORTS): $(RTSA)/reports/%.txt: $(call rtsa_sums,flow/rtsa/report_tree.tcl) $(RTSA_TREE_COMMON)
 	@mkdir -p $(RTSA)/logs
@@ -150,3 +162,4 @@ cts-rtsa: $(RTSA)/6_2_repair.odb
 route-rtsa: $(RTSA)/final/6_final.gds $(RTSA)/reports/6_final.txt
 clean-rtsa:
 	rm -rf $(RTSA)
+$(RTSA)/final/6_final.spef $(RTSA)/final/6_final.v $(RTSA)/final/6_final.def: $(RTSA)/final/6_final.odb ;

@@ -1,0 +1,106 @@
+# Procs for a repair round on a routed database (both levels)
+
+# Extract the open database with the platform's rules into a SPEF. The caller must not save the database afterwards, since extraction drops the router's patches.
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "no parasitics extracted to $spef"
+  }
+  puts "== wrote $spef"
+}
+
+# Return a dict from each signal net's name to its pins and their places, so that a later snapshot shows which nets a repair touched.
+proc net_snapshot {} {
+  set block [ord::get_db_block]
+  set snapshot [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PORT [$bterm getName]]
+    }
+    dict set snapshot [$net getName] [lsort $pins]
+  }
+  return $snapshot
+}
+
+# Destroy the wires of every net whose pins, cells or places differ from the snapshot, so that the router routes it again. Returns the count.
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set after [net_snapshot]
+  set destroyed 0
+  set unrouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    } else {
+      incr unrouted
+    }
+  }
+  puts "== wires destroyed on $destroyed changed nets, $unrouted new nets without wires"
+  return [expr {$destroyed + $unrouted}]
+}
+
+# Return each instance's master, so that legalization can later move only what a repair added or resized.
+proc master_snapshot {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Lock every placed cell whose master is that of the snapshot; unlock_placement returns them afterwards.
+proc lock_placement {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "== [llength $locked] unchanged cells locked"
+  return $locked
+}
+proc unlock_placement {locked} {
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Clock nets whose worst sink slew over the loaded corners exceeds the target: a list of {net slew}.
+proc slow_clock_nets {target} {
+  set found {}
+  foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![get_property $driver is_clock]} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $target} {
+      lappend found [list [get_full_name $net] $worst]
+    }
+  }
+  return $found
+}

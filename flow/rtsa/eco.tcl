@@ -1,0 +1,77 @@
+# rtsa repair round on the routed database, timed on extracted parasitics
+
+source flow/common/stage.tcl
+source flow/common/eco.tcl
+source flow/rtsa/settings.tcl
+source flow/rtsa/corners.tcl
+set build $::env(RTSA_BUILD)
+set spef $build/6_4_extract.spef
+
+# Both corners with the routed partition's views and the top's extraction. The constraints are read again once the parasitics are in, since the port delays count from the mean clock arrival.
+set ::clock_tree_built 1
+open_top_corners $build/6_4_route.odb {slow fast}
+read_extracted $spef {slow fast}
+read_sdc constraints/rtsa_func.sdc
+read_extracted $spef {slow fast}
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+set_wire_rc -clock -layer M5
+
+set_case_analysis 0 [get_ports scan_en]
+puts "== before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -violators
+unset_case_analysis [get_ports scan_en]
+
+# Offer the router the layers of the global route stage.
+set_routing_layers -signal M2-M9 -clock M4-M7
+set_global_routing_layer_adjustment [join $routing_layers -] 0.0
+set_global_routing_layer_adjustment M8-M9 1.0
+set before [net_snapshot]
+set masters [master_snapshot]
+global_route -start_incremental
+
+# clock leaf slew
+# Sign-off holds the register clock-pin slew to 60 ps at the typical corner, about 55 ps at the slow one with the routed wires. Each leaf driver over that is sized up one step.
+set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set resized 0
+  set slow [slow_clock_nets 55.0]
+  foreach entry $slow {
+    lassign $entry net_name slew
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+    set master [get_property $cell ref_name]
+    if {[dict exists $larger $master]} {
+      replace_cell $cell [dict get $larger $master]
+      incr resized
+    }
+  }
+  puts "== clock slew pass $pass: [llength $slow] slow leaves, $resized buffers sized up"
+  if {!$resized} {
+    break
+  }
+}
+
+# Slew toward rev B's 90 ps, then setup with scan_en held low as in sign-off's functional mode, then hold at both corners with scan_en free, with 10 ps of margin for rev B.
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+
+# Legalize only what the repair added or resized.
+set locked [lock_placement $masters]
+detailed_placement
+unlock_placement $locked
+check_placement
+
+# Route the changed nets again on the existing wires.
+destroy_changed_wires $before
+global_route -end_incremental
+set_routing_layers -signal [join $routing_layers -] -clock M4-M7
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/6_4_eco.drc -droute_end_iter 64 -verbose 1
+
+save_stage $build/6_4_eco.odb
