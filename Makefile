@@ -7,7 +7,8 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit
+STAGE_THREADS = $(THREADS)
 
 # Detailed routing and the repair rounds that end in it run on more threads, pinned so that their results repeat.
 ROUTE_THREADS ?= 12
@@ -112,14 +113,14 @@ $(BAND)/7_1_grt.odb: $(call band_sums,flow/band_engine/global_route.tcl) $(BAND)
 $(BAND)/reports/7_1_congestion.png: $(call band_sums,flow/band_engine/congestion_map.tcl flow/band_engine/congestion_image.py) $(BAND)/7_1_grt.odb
 	BAND_BUILD=$(BAND) $(OPENROAD) flow/band_engine/congestion_map.tcl 2>&1 | tee $(BAND)/logs/7_1_congestion.log | sed -n '/^==/p'
 	python3 flow/band_engine/congestion_image.py $(BAND)/reports/7_1_congestion.csv $@
-$(BAND)/7_2_route.odb: private THREADS = $(ROUTE_THREADS)
+$(BAND)/7_2_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_2_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAND)/7_1_grt.odb $(BAND_COMMON)
 	$(band_stage)
 
 # one repair round on the routed database with its extracted parasitics, and the changed nets routed again
 $(BAND)/7_3_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_2_route.odb
 	$(band_stage)
-$(BAND)/7_3_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BAND)/7_3_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_3_eco.odb: $(call band_sums,flow/band_engine/eco.tcl flow/common/eco.tcl) $(BAND)/7_2_route.odb $(BAND)/7_3_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
 

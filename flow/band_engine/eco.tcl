@@ -66,7 +66,6 @@ foreach entry [slow_clock_nets $clock_target] {
     continue
   }
   set input [get_pins -of_objects $cell -filter "direction == input"]
-  set input_net [get_nets -of_objects $input]
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
   set sinks {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -84,16 +83,18 @@ foreach entry [slow_clock_nets $clock_target] {
   set x [expr {double($x) / [llength $far] / $dbu}]
   set y [expr {double($y) / [llength $far] / $dbu}]
   set name ${net_name}_split
-  make_net $name
-  make_instance $name [get_lib_cells */$master]
-  connect_pin $input_net $name/A
-  connect_pin $name $name/Y
+  set block [ord::get_db_block]
+  set db_master [[ord::get_db] findMaster $master]
+  set new_net [odb::dbNet_create $block $name]
+  $new_net setSigType CLOCK
+  set inst [odb::dbInst_create $block $db_master $name]
+  [$inst findITerm A] connect [[sta::sta_to_db_pin $input] getNet]
+  [$inst findITerm Y] connect $new_net
   foreach sink $far {
-    set pin [lindex $sink 0]
-    disconnect_pin $net $pin
-    connect_pin [get_nets $name] $pin
+    set iterm [sta::sta_to_db_pin [lindex $sink 0]]
+    $iterm disconnect
+    $iterm connect $new_net
   }
-  set inst [[ord::get_db_block] findInst $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   puts [format "== %s at %.1f ps split: %d registers moved to %s at (%.1f, %.1f)" $net_name $slew [llength $far] $name $x $y]

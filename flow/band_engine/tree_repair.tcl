@@ -8,7 +8,8 @@ set build $::env(BAND_BUILD)
 open_repair_stage $build/6_1_cts.odb placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
-# Aim 25% inside the 120 ps slew limit, which is the 90 ps of rev B, so that its ECO finds few slew misses.
+# Aim 25% inside the 120 ps slew limit, which is the 90 ps of rev B, so that its ECO finds few slew misses. The constraints hold scan_en at 0, which hides its tree from the repair, so the case analysis is lifted for it; with it in place the tree's upper nets kept up to 727 ps of slew.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 
 # setup at the slow corner, with scan_en held low as in sign-off's functional mode

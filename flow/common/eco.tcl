@@ -86,20 +86,24 @@ proc unlock_placement {locked} {
   }
 }
 
-# Clock nets whose worst sink slew over the loaded corners exceeds the target: a list of {net slew}.
+# Clock leaf nets, those that drive register or macro clock pins, whose worst clock-pin slew over the loaded corners exceeds the target: a list of {net slew}.
 proc slow_clock_nets {target} {
   set found {}
-  foreach net [get_nets -hierarchical *] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || ![get_property $driver is_clock]} {
+  set seen [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input && is_clock == 1"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
       continue
     }
-    set worst 0.0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set name [get_full_name $net]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $seen $name] || [dict get $seen $name] < $slew} {
+      dict set seen $name $slew
     }
-    if {$worst > $target} {
-      lappend found [list [get_full_name $net] $worst]
+  }
+  dict for {name slew} $seen {
+    if {$slew > $target} {
+      lappend found [list $name $slew]
     }
   }
   return $found

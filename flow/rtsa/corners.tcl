@@ -44,19 +44,31 @@ proc check_band_abstract {lef} {
   if {round($width * $dbu) != [$master getWidth] || round($height * $dbu) != [$master getHeight]} {
     lappend differences "size $width x $height um"
   }
-  # pins: layer and rectangles of each, in database units
+  # pins and obstructions: layer and rectangles of each, in database units
   set lef_pins [dict create]
-  foreach {match name body} [regexp -all -inline {\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1} $text] {
-    set shapes {}
-    set layer ""
-    foreach line [split $body \n] {
-      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        continue
+  set lef_layers {}
+  set section ""
+  set layer ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set section $pin
+      dict set lef_pins $pin {}
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section OBS
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $section} {
+      set section ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$section eq "OBS"} {
+        lappend lef_layers $layer
       }
-      if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
-        lappend shapes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-      }
+    } elseif {$section ne "" && $section ne "OBS" && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+      dict lappend lef_pins $section [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
     }
+  }
+  set lef_layers [lsort -unique $lef_layers]
+  dict for {name shapes} $lef_pins {
     dict set lef_pins $name [lsort $shapes]
   }
   set db_pins [dict create]
@@ -79,11 +91,6 @@ proc check_band_abstract {lef} {
     }
   }
   # obstructed layers
-  set lef_layers {}
-  if {[regexp {\n\s*OBS(.*?)\n\s*END\s*\n} $text -> body]} {
-    set lef_layers [lsort -unique [regexp -all -inline -- {LAYER\s+\S+} $body]]
-    set lef_layers [lsort -unique [lmap item $lef_layers {lindex $item 1}]]
-  }
   set db_layers [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
   if {$lef_layers ne $db_layers} {
     lappend differences "obstructed layers [join $lef_layers ,] against [join $db_layers ,]"

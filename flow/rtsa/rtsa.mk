@@ -92,12 +92,12 @@ $(RTSA)/6_2_repair.odb: $(call rtsa_sums,flow/rtsa/clock_repair.tcl) $(RTSA)/6_1
 # routing and fill
 $(RTSA)/6_3_grt.odb: $(call rtsa_sums,flow/rtsa/global_route.tcl) $(RTSA)/6_2_repair.odb $(RTSA_TREE_COMMON)
 	$(rtsa_stage)
-$(RTSA)/6_4_route.odb: private THREADS = $(ROUTE_THREADS)
+$(RTSA)/6_4_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(RTSA)/6_4_route.odb: $(call rtsa_sums,flow/rtsa/detail_route.tcl) $(RTSA)/6_3_grt.odb $(RTSA_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_4_extract.spef: $(call rtsa_sums,flow/rtsa/extract.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb
 	$(rtsa_stage)
-$(RTSA)/6_4_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(RTSA)/6_4_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(RTSA)/6_4_eco.odb: $(call rtsa_sums,flow/rtsa/eco.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb $(RTSA)/6_4_extract.spef $(RTSA_TREE_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_eco.odb $(RTSA_COMMON)
@@ -136,6 +136,14 @@ $(RTSA)/reports/%.txt: $(call rtsa_sums,flow/rtsa/report.tcl) $(RTSA)/%.odb $(RT
 # The floorplan check must fail on the bad case in tests/cases, for every
 # fault planted there.
 RTSA_BAD := $(RTSA)/bad
+
+# The tree stage's abstract check must fail on an abstract with a moved pin and a layer left open.
+.PHONY: check-abstract-bad
+check-abstract-bad: $(RTSA)/5_4_place.odb $(RTSA_BAND_LEF)
+	@mkdir -p $(RTSA_BAD)
+	! CHECK_DB=$< GOOD_LEF=$(RTSA_BAND_LEF) BAD_LEF=$(RTSA_BAD)/bad_band_engine.lef \
+	  $(OPENROAD) tests/cases/rtsa_bad_abstract.tcl > $(RTSA_BAD)/check_abstract.log 2>&1
+	$(call band_expect,$(RTSA_BAD)/check_abstract.log,tests/cases/rtsa_bad_abstract.expected)
 
 .PHONY: check-rtsa check-rtsa-bad
 check-rtsa: $(RTSA)/5_4_place.odb
