@@ -211,6 +211,17 @@ $(BAND)/views/band_engine_typical.lib: $(call band_sums,flow/band_engine/views.t
 	BAND_BUILD=$(BAND) VIEW_CORNER=typical $(OPENROAD) $(band_script) 2>&1 | tee $(BAND)/logs/views_typical.log | sed -n '/^==/p'
 $(BAND)/views/band_engine.lef: $(BAND)/views/band_engine_slow.lib ;
 
+# views after the tree repair, for the top's tree and routing ahead of the partition's routing
+define band_tree_view
+$(BAND)/views_tree/band_engine_$(1).lib: $(call band_sums,flow/band_engine/views_tree.tcl) $(BAND)/6_2_repair.odb $(BAND_COMMON)
+	BAND_BUILD=$(BAND) VIEW_CORNER=$(1) $(OPENROAD) $$(band_script) 2>&1 | tee $(BAND)/logs/views_tree_$(1).log | sed -n '/^==/p'
+endef
+$(foreach corner,slow fast typical,$(eval $(call band_tree_view,$(corner))))
+$(BAND)/views_tree/band_engine.lef: $(BAND)/views_tree/band_engine_slow.lib ;
+
+.PHONY: views-tree-band_engine
+views-tree-band_engine: $(foreach corner,slow fast typical,$(BAND)/views_tree/band_engine_$(corner).lib) $(BAND)/views_tree/band_engine.lef
+
 # early views from the placed partition, for placing the top ahead of routing
 define band_placed_view
 $(BAND)/views_placed/band_engine_$(1).lib: $(call band_sums,flow/band_engine/views_placed.tcl) $(BAND)/5_4_place.odb $(BAND_COMMON)

@@ -10,6 +10,7 @@ set spef $build/6_4_extract.spef
 # Both corners with the routed partition's views and the top's extraction. The constraints are read again once the parasitics are in, since the port delays count from the mean clock arrival.
 set ::clock_tree_built 1
 open_top_corners $build/6_4_route.odb {slow fast}
+check_band_abstract $::env(RTSA_BAND_VIEWS)/band_engine.lef
 read_extracted $spef {slow fast}
 read_sdc constraints/rtsa_func.sdc
 read_extracted $spef {slow fast}

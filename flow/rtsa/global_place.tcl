@@ -71,6 +71,33 @@ foreach inst $members x $xs y $ys {
 puts [format "== moved %d cells into a square of %.1f um at (%.1f, %.1f)" [llength $members] \
   [expr {double($side) / $dbu}] [expr {double($west) / $dbu}] [expr {double($south) / $dbu}]]
 
+# credit register move
+# The placer put the spectrogram's credit register 450 um west of its port on
+# the east edge, with its unit, and the port's 500 ps budget left the wire
+# 113 ps short after the tree. The register and the gate ahead of it go beside
+# the port, so that the long wire lies on the register's output instead.
+foreach port_name {sgram_credit} {
+  set port [get_ports $port_name]
+  set endpoints [get_fanout -from $port -endpoints_only -flat]
+  set between [get_fanout -from $port -only_cells -flat]
+  set moved {}
+  foreach endpoint $endpoints {
+    lappend moved [sta::sta_to_db_inst [$endpoint instance]]
+    foreach cell [get_fanin -to $endpoint -only_cells -flat] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL" && [lsearch -exact $between $cell] >= 0} {
+        lappend moved $inst
+      }
+    }
+  }
+  set port_box [[$block findBTerm $port_name] getBBox]
+  set x [expr {[$port_box xMin] - int(8 * $dbu)}]
+  foreach inst [lsort -unique $moved] {
+    $inst setLocation $x [$port_box yMin]
+  }
+  puts "== moved [join [lmap inst [lsort -unique $moved] {$inst getName}] {, }] beside port $port_name"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -13,6 +13,7 @@ RTSA ?= build/rtsa
 # sign-off use the routed partition's views, and the tree stage first checks
 # that the routed abstract has the size, pins and obstructions of the placed one.
 RTSA_PLACE_VIEWS ?= $(BAND)/views_placed
+RTSA_TREE_VIEWS ?= $(BAND)/views_tree
 RTSA_BAND_VIEWS ?= $(BAND)/views
 RTSA_BAND_LEF := $(RTSA_PLACE_VIEWS)/band_engine.lef
 RTSA_BAND_LIB := $(RTSA_PLACE_VIEWS)/band_engine_slow.lib
@@ -27,7 +28,12 @@ $(RTSA)/stamps/%.sum: % FORCE
 rtsa_sums = $(patsubst %,$(RTSA)/stamps/%.sum,$(1))
 rtsa_script = $(patsubst $(RTSA)/stamps/%.sum,%,$<)
 rtsa_log = $(RTSA)/logs/$(basename $(@F)).log
-rtsa_env = RTSA_BUILD=$(RTSA) RTSA_BAND_LIB=$(RTSA_BAND_LIB) RTSA_BAND_VIEWS=$(RTSA_BAND_VIEWS) RTSA_BAND_DB=$(RTSA_BAND_DB)
+# The tree, repair and routing stages time the partitions with the views of
+# its repaired tree, so that they can run while the partition is routed. The
+# repair round on the routed top, the reports after it and sign-off use the
+# routed partition's views.
+RTSA_STAGE_VIEWS = $(RTSA_BAND_VIEWS)
+rtsa_env = RTSA_BUILD=$(RTSA) RTSA_BAND_LIB=$(RTSA_BAND_LIB) RTSA_BAND_VIEWS=$(RTSA_STAGE_VIEWS) RTSA_BAND_DB=$(RTSA_BAND_DB)
 
 # Run the stage script named by the first prerequisite.
 define rtsa_stage
@@ -82,8 +88,11 @@ $(RTSA)/5_4_place.odb: $(call rtsa_sums,flow/rtsa/detail_place.tcl) $(RTSA)/5_3_
 	$(rtsa_stage)
 
 # clock trees and their repair, timed with every corner's partition view
-RTSA_TREE_COMMON := $(call rtsa_sums,flow/rtsa/corners.tcl) $(RTSA_COMMON) $(RTSA_FINAL_LEF) \
+RTSA_TREE_COMMON := $(call rtsa_sums,flow/rtsa/corners.tcl) $(RTSA_COMMON) $(RTSA_TREE_VIEWS)/band_engine.lef \
+  $(foreach corner,slow fast typical,$(RTSA_TREE_VIEWS)/band_engine_$(corner).lib)
+RTSA_ROUTED_COMMON := $(call rtsa_sums,flow/rtsa/corners.tcl) $(RTSA_COMMON) $(RTSA_FINAL_LEF) \
   $(foreach corner,slow fast typical,$(RTSA_BAND_VIEWS)/band_engine_$(corner).lib)
+$(foreach stage,6_1_cts 6_2_repair 6_3_grt 6_4_route,$(eval $(RTSA)/$(stage).odb $(RTSA)/reports/$(stage).txt: private RTSA_STAGE_VIEWS = $(RTSA_TREE_VIEWS)))
 $(RTSA)/6_1_cts.odb: $(call rtsa_sums,flow/rtsa/clock_tree.tcl) $(RTSA)/5_4_place.odb $(RTSA_TREE_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_2_repair.odb: $(call rtsa_sums,flow/rtsa/clock_repair.tcl) $(RTSA)/6_1_cts.odb $(RTSA_TREE_COMMON)
@@ -98,7 +107,7 @@ $(RTSA)/6_4_route.odb: $(call rtsa_sums,flow/rtsa/detail_route.tcl) $(RTSA)/6_3_
 $(RTSA)/6_4_extract.spef: $(call rtsa_sums,flow/rtsa/extract.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb
 	$(rtsa_stage)
 $(RTSA)/6_4_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
-$(RTSA)/6_4_eco.odb: $(call rtsa_sums,flow/rtsa/eco.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb $(RTSA)/6_4_extract.spef $(RTSA_TREE_COMMON)
+$(RTSA)/6_4_eco.odb: $(call rtsa_sums,flow/rtsa/eco.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb $(RTSA)/6_4_extract.spef $(RTSA_ROUTED_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_eco.odb $(RTSA_COMMON)
 	$(rtsa_stage)
@@ -123,7 +132,7 @@ $(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_FIN
 # reports with clock trees, at every corner
 RTSA_TREE_STAGES := 6_1_cts 6_2_repair 6_3_grt 6_4_route 6_4_eco 6_5_fill
 RTSA_TREE_REPORTS := $(patsubst %,$(RTSA)/reports/%.txt,$(RTSA_TREE_STAGES) 6_final)
-$(RTSA_TREE_REPORTS): $(RTSA)/reports/%.txt: $(call rtsa_sums,flow/rtsa/report_tree.tcl) $(RTSA_TREE_COMMON)
+$(RTSA_TREE_REPORTS): $(RTSA)/reports/%.txt: $(call rtsa_sums,flow/rtsa/report_tree.tcl) $(RTSA_ROUTED_COMMON)
 	@mkdir -p $(RTSA)/logs
 	$(rtsa_env) REPORT_STAGE=$* $(OPENROAD) $(rtsa_script) 2>&1 | tee $(RTSA)/logs/report_$*.log | sed -n '/^== $*/,$$p'
 $(foreach stage,$(RTSA_TREE_STAGES),$(eval $(RTSA)/reports/$(stage).txt: $(RTSA)/$(stage).odb))
