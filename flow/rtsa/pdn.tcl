@@ -21,10 +21,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # mesh over the whole outline
 # M7 crosses the partitions' M6 straps, and M8 and M9 carry the current from
-# the bumps. M7 keeps 90% of its tracks for the top's signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# the bumps. At a 10.8 um pitch the placed top dropped 4.95% (VDD) at the
+# partition pins with the bump model, against 2.06% at 5.4 um. M7 keeps 70%
+# of its tracks for the top's signals, which used 1.8% of them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 
 # via stacks
 # V6 and V8 arrays need wider cut pitches than pdngen's default, which break
