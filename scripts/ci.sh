@@ -47,6 +47,7 @@ flow_group() {
     run_step flow place_rtsa make place-rtsa THREADS="$threads" || return 1
     run_step flow check_rtsa make check-rtsa THREADS="$threads"
     run_step flow check_rtsa_bad make check-rtsa-bad THREADS="$threads"
+    run_step flow check_abstract_bad make check-abstract-bad THREADS="$threads"
     run_step flow early_rtsa make early-rtsa THREADS="$threads"
 }
 
@@ -60,7 +61,7 @@ wait "$flow_pid"
 cat "$logs/function.out" "$logs/flow.out"
 
 # Count the results; a step that never ran counts as failed
-expected="model signoff_band_engine signoff_rtsa place_band_engine check_band_engine check_band_engine_bad early_band_engine views_band_engine place_rtsa check_rtsa check_rtsa_bad early_rtsa"
+expected="model signoff_band_engine signoff_rtsa place_band_engine check_band_engine check_band_engine_bad early_band_engine views_band_engine place_rtsa check_rtsa check_rtsa_bad check_abstract_bad early_rtsa"
 passed=0
 failed=0
 for step in $expected; do
