@@ -109,19 +109,19 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
-# Legalize only what the repair added or resized.
+# Legalize only what the repair added or resized, one site clear of its neighbours so that no routed pin loses its access.
+set changed [changed_cells $masters]
+set_placement_padding -instances $changed -left 1 -right 1
 set locked [lock_placement $masters]
 detailed_placement
 unlock_placement $locked
+set_placement_padding -instances $changed -left 0 -right 0
 check_placement -verbose
 
 # Route the changed nets again on the existing wires.
 destroy_changed_wires $before
 global_route -end_incremental
 file mkdir $build/reports
-detailed_route \
-  -output_drc $build/reports/7_3_eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+route_repaired [list -output_drc $build/reports/7_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 
 save_stage $build/7_3_eco.odb

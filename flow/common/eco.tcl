@@ -108,3 +108,47 @@ proc slow_clock_nets {target} {
   }
   return $found
 }
+
+# Return the placed cells that a repair added or resized, as timing instances.
+proc changed_cells {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed [get_cells $name]
+    }
+  }
+  return $changed
+}
+
+# Route after a repair. A routed neighbour's pin can lose its access point once a new cell abuts it (DRT-1231, seen on the partition in the third pass); the wires of that pin's cell are then destroyed and the routing runs again.
+proc route_repaired {arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "$message: no cell for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "== attempt $attempt: $pin had no access point, wires of [$inst getName] destroyed"
+    }
+  }
+  error "detailed routing failed after [expr {$attempt - 1}] attempts"
+}

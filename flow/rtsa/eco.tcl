@@ -63,9 +63,12 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 
 # Legalize only what the repair added or resized.
+set changed [changed_cells $masters]
+set_placement_padding -instances $changed -left 1 -right 1
 set locked [lock_placement $masters]
 detailed_placement
 unlock_placement $locked
+set_placement_padding -instances $changed -left 0 -right 0
 check_placement
 
 # Route the changed nets again on the existing wires.
@@ -73,6 +76,6 @@ destroy_changed_wires $before
 global_route -end_incremental
 set_routing_layers -signal [join $routing_layers -] -clock M4-M7
 file mkdir $build/reports
-detailed_route -output_drc $build/reports/6_4_eco.drc -droute_end_iter 64 -verbose 1
+route_repaired [list -output_drc $build/reports/6_4_eco.drc -droute_end_iter 64 -verbose 1]
 
 save_stage $build/6_4_eco.odb
