@@ -29,7 +29,8 @@ global_placement -density $place_density
 # the west column, where global routing overflowed by 73,000 tiles. A fence
 # there made the placer diverge (GPL-0304), so the cells are moved instead,
 # with their order kept, into a square at the west end of the top region at
-# 55% density. Legalization and repair follow.
+# 30% density. At 55% the square's route guides asked for up to eight times
+# the tracks of its tiles. Legalization and repair follow.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [odb::Polygon_getPoints [$block getDieAreaPolygon]]
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set side [expr {int(sqrt($area / 0.55))}]
+set side [expr {int(sqrt($area / 0.30))}]
 set west [expr {$cut_x + int($channel * $dbu)}]
 set south [expr {$arm_top + int($channel * $dbu)}]
 set xs [lmap inst $members {lindex [$inst getLocation] 0}]
