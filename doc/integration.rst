@@ -189,11 +189,13 @@ the bumps is outside that budget.
 What has been checked
 ---------------------
 
-The physical flow reaches placement only. No clock tree, routing, parasitic
-extraction, GDS, DRC, LVS, power or IR-drop analysis has been run at either
-level, and no level has passed sign-off. Timing figures at placement use
-estimated wires, and the macros have typical-only timing models. Every
-timing and power figure is therefore an estimate until the layout is routed.
+The partition is taken through its clock tree, routing, a repair round on the
+routed database, extraction, GDS and its timing views, and ``signoff run`` has
+been run on it. The top is taken through its clock trees and routing with the
+partition's views. The run records in ``runs/`` say which checks passed, which
+failed, and which have not been run. The macros have typical-only timing
+models, and the top is timed with the partition's views, so every figure on a
+macro path or across a partition pin is an estimate.
 
 The testbenches compare the outputs of each level with the project's
 reference model. The runs that cover the design review are listed in the

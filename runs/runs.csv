@@ -10,3 +10,13 @@ rtsa_tree_interim_views,rtsa,tree and repair,-293.9,-991.3,5.3,,,191201.5,46085
 rtsa_grt_m7_top_interim_views,rtsa,global route,-626.6,-13577.6,-97.1,54447,,191201.5,46085
 rtsa_grt_m9_top_interim_views,rtsa,global route,-259.1,-3487.7,-13.2,0,,191201.5,46085
 band_engine_route,band_engine,routed and extracted,-18.4,-131.3,-26.9,0,0,13153.0,93083
+band_engine_closure,band_engine,placement with repair,0.6,0.0,,,,,
+band_engine_closure,band_engine,clock tree and repair,6.3,0.0,9.2,,,,
+band_engine_closure,band_engine,global route,-37.1,-776.6,-18.6,0,,,
+band_engine_closure,band_engine,routed and extracted before the repair round,-7.5,-21.2,-7.4,0,0,,
+band_engine_closure,band_engine,repair round routed and extracted,-64.6,-1372.6,-4.3,0,0,13242.5,94342
+rtsa_route,rtsa,placement with repair,0.7,0.0,13.8,,,190344.3,
+rtsa_route,rtsa,tree and repair,-40.6,-258.6,7.6,,,,
+rtsa_route,rtsa,global route,-68.3,-3000.4,-5.6,0,,,
+rtsa_route,rtsa,detailed route stopped at 40% of the first pass,,,,,23866,,
+rtsa_route_square_30,rtsa,global route,-75.8,-3070.5,-13.2,0,,,

@@ -8,6 +8,15 @@ puts "== open $build/7_3_eco.odb"
 read_db $build/7_3_eco.odb
 read_corner_libraries slow
 
+# Rename each cell that shares a net's name, as the repair round's split clock buffers do, since a written netlist cannot hold both.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    puts "== renamed [$inst getName] to [$inst getName]_buffer"
+    $inst rename [$inst getName]_buffer
+  }
+}
+
 # Fill every free site with decap first and fillers after. Each Vt needs its own, since the placer fills beside a cell with its implant.
 set fillers {}
 foreach vt {L R SL} {

@@ -1,0 +1,165 @@
+band_engine closure on the routed database
+==========================================
+
+The partition of the frozen RTL was built again from synthesis with
+``make route-band_engine`` (8 threads, 12 for detailed routing and the repair
+round). Three changes came from the sign-off run of the earlier routed
+partition (``runs/band_engine_route.rst``): a macro grid on M5, the scan
+enable tree repaired after the clock tree, and a repair round on the routed
+database with its own extraction. Timing is at the slow corner for setup and
+at the fast corner for hold, with 5% OCV and propagated clocks. The SRAM
+Liberty is typical only, so every figure on a macro path is an estimate.
+
+Macro supply
+------------
+
+The earlier partition dropped 2.45% (VDD) at the 32 x 46 register file of FFT
+stage 3. Its supply pins run on M4 across a macro only 6.08 um wide, and the
+core's M5 straps, 5.4 um apart, crossed it twice. The macro grid now adds M5
+pairs every 1.08 um over each macro and its halo, joined to the macro's M4
+pins and to the core's M6 straps. Counted on the power grid stage:
+
+==========================  ============  =============  ==============
+macro                       M5 straps     M4-M5 vias     M5-M6 vias
+                            before/after  before/after   before/after
+==========================  ============  =============  ==============
+``fakeregfile_32x46``       2 / 12        22 / 132       8 / 48
+``fakeram7_256x32``         4 / 16        220 / 880      32 / 128
+``fakeram_256x64`` (each)   6 / 32        330 / 1,705
+==========================  ============  =============  ==============
+
+pdngen reports ``PDN-0110`` (no via) 55 times at each of four x positions, where
+the last strap over a persistence bank overhangs its pin ends. Those straps
+have no M4 via; the others are complete.
+
+Scan enable tree
+----------------
+
+The functional constraints hold ``scan_en`` at 0 since 6a381f5, and the tree
+repair ran ``repair_design`` under that case analysis, which hides the enable
+tree. A trial repair round on the tree database reported up to 727 ps of slew
+on the tree's upper nets. The tree stage now lifts the case analysis for the
+slew repair, which found 1,409 nets over the 90 ps target against 880 and
+added 1,058 buffers. Setup and hold after the tree repair were +6.3 ps and
++9.2 ps with placement wires.
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow (584,009 um; setup -37.1 ps and hold -18.6 ps
+with global-route wires). Detailed routing took 54 minutes on 12 threads at up
+to 28.3 GB, with violations falling as 20,900, 2,395, 1,352, 40, 3, 2, 2, 0.
+
+Repair round
+------------
+
+``flow/band_engine/extract.tcl`` extracts the routed database, and
+``flow/band_engine/eco.tcl`` reads that SPEF into the slow and fast corners,
+repairs and routes the changed nets again on the existing wires:
+
+1. Clock leaves. Every leaf driver whose clock pins see more than 55 ps at the
+   slow corner is sized up to ``BUFx16f`` and then ``BUFx24``, and a leaf
+   still over it is split by a second buffer on the same input at the centre
+   of the farther half of its pins. The earlier partition's slow corner read
+   7% above its typical one, where sign-off's limit is 60 ps.
+2. ``repair_design`` toward 90 ps with the enable tree free, setup with
+   ``scan_en`` at 0, and hold with 10 ps of margin at both corners.
+3. Legalization with every unchanged cell locked, the wires of every net
+   whose pins, cells or places changed destroyed, incremental global routing
+   and detailed routing.
+
+The first run of the round stopped in the third pass of its detailed routing::
+
+    [ERROR DRT-1231] Pin u_fft/u_stage5/out_im\[21\]$_DFF_P_/SI does not have access point
+
+The flop was untouched, beside a new hold buffer. The round now legalizes new
+and resized cells with a site of padding on each side, and a routing run that
+stops so destroys the wires of that pin's cell and runs again. The second
+run routed without a retry. Its routing took 37 minutes on 12 threads at up to
+33.1 GB, with violations falling as 3,961, 446, 344, 9, 2, 2, 0.
+
+The round's own log (extracted parasitics before any change, then the
+resizer's counts):
+
+==============================================  =====================
+before the round (slow setup, both-corner hold)  -7.5 ps, -7.4 ps
+clock leaf drivers sized up                      24 (14 to BUFx16f, 10 to BUFx24)
+clock leaves split                               9, worst 122.6 ps before
+slew repair                                      295 nets, 325 buffers, 100 resized
+setup repair                                     12 endpoints, 12 resized
+hold repair                                      923 endpoints, 1,040 buffers
+nets routed again                                1,504 changed, 1,374 new
+==============================================  =====================
+
+Final database
+--------------
+
+``make`` then filled, extracted and streamed the partition and wrote its views.
+The corner reports on the extracted final database
+(``flow/band_engine/report_corner.tcl``):
+
+=====================================  ==========  ==========  ==========
+figure                                 slow        typical     fast
+=====================================  ==========  ==========  ==========
+setup WNS / TNS (ps)                   -64.6 /     +97.3 / 0   +146.9 / 0
+                                       -1,372.6
+hold WNS (ps)                          +7.7        +1.3        -4.3 (TNS -19.3)
+slew violations (120 ps)               19          8           8
+worst register clock-pin slew (ps)     56.2        49.2        46.4
+clock arrival spread (ps)              73.3        71.8        74.4
+port registers, worst from the mean    18.9 ps
+cells, SLVT share                      94,342, 0.6%
+=====================================  ==========  ==========  ==========
+
+The round met its clock target (the typical corner's worst clock-pin slew is
+49.2 ps against 60 ps, from 109.7 ps on the earlier partition) but made setup
+worse, from -7.5 ps to -64.6 ps. The worst paths run from the core reset
+register through the reset distribution, where the slew repair put a
+``BUFx2`` (``wire9296``) into a chain of ``BUFx16f`` buffers::
+
+     4   20.2  101.4   53.4  788.7 v wire9296/Y (BUFx2_ASAP7_75t_L)
+    ...
+                            -64.6   slack (VIOLATED)
+
+The resizer warned ``EST-0027 no estimated parasitics. Using wire load
+models.`` throughout the round: with the SPEF read and no estimate set, every
+net that it changed was timed with wire-load models, so the slew and setup
+repairs judged their own buffers on zero-length wires. Twelve of the 19 slew
+violations are on the inputs of leaf clock buffers (up to 128.9 ps), whose
+parent nets were loaded by the larger leaf drivers and the split buffers.
+The next round must estimate the changed nets (placement estimates set
+before the SPEF is read), check the parents of the resized clock buffers, and
+time setup again after the slew repair.
+
+Sign-off
+--------
+
+The first ``signoff run signoff/band_engine.toml --record`` on this
+partition ended::
+
+    SIGNOFF FAIL band_engine (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings, power, parasitics, clocks; open: size, ir, slack, electrical
+
+Seven of the failures were one fault of the repair round: each split clock
+buffer had its net's name, and Yosys stopped on the layout netlist::
+
+    ERROR: Cannot add cell `\clknet_leaf_135_clk_regs_split' because a signal with the same name was already created
+
+so rtl, structure, crossings, equiv, power, ir and the final netlist's
+gate-level simulation could not run, and the parasitics check listed the nine
+split nets as without parasitics although they are routed. ``clocks`` failed
+only because its pending row no longer had a miss under it: the worst
+register clock-pin slew now passes. ``make sims`` stopped on the same netlist
+in Verilator. The final stage now renames a cell that shares a net's name
+(the nine split buffers get ``_buffer``), and the partition was finished
+again from its repaired database.
+
+Passed in that run: lock, design, placement, grid, bench, coverage, corners,
+lvs, macros, exceptions, constrained, sdc, routing, drc, mutants and goals.
+Slack missed setup at -64.6 ps (40 endpoints) and hold at -4.3 ps
+(12 endpoints) at the fast corner in both modes, and electrical found 19
+slew misses at the slow corner and 8 at the other two.
+
+The own scripts on the final partition: SLVT 0.6% of 94,342 cells
+(``make measure-slvt``), IR drop 0.64% (VDD) and 0.63% (VSS) with the top's
+M7 every 5.4 um as the feed (``make measure-ir``), and 256 repairs needed for
+rev B against 3,774 allowed (``scripts/rev_b_margin.tcl``, REV B MARGIN PASS).

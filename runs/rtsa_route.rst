@@ -1,0 +1,106 @@
+rtsa from placement to GDS
+==========================
+
+The six-band top was built again from synthesis on the partition of this
+build (``runs/band_engine_closure.rst``), with the Makefile's stages on 8
+threads and 12 for detailed routing and the repair round. The top is synthesized and placed
+with the placed partition's views. Its tree, repair and routing use views
+written from the partition's repaired tree (``make views-tree-band_engine``),
+so that they run while the partition routes, and its repair round on the
+routed database, its reports and sign-off use the routed partition's views.
+The tree stage checks that the tree abstract, and the repair round that the
+routed abstract, has the size, pins and obstructed layers of the abstract that
+the top was placed with. Timing is at the slow corner for setup and the fast
+corner for hold, with propagated clocks and 5% OCV. Every figure across a
+partition pin rests on a partition view, and every macro path on typical-only
+Liberty, so those are estimates.
+
+Rehearsal on the earlier views
+------------------------------
+
+A first pass took the top placed on the earlier floorplan through the tree
+and global routing with views of the partition's first tree repair
+(``/var/cache`` scratch views, not reproducible from the repository). Two
+findings changed the placement stages:
+
+- ``sgram_credit`` missed setup by 113 ps after the tree. Its register sat
+  450 um west of the port, at (430, 28) against the port at (879, 166), and
+  the path ran through five wire buffers and a 247 ps edge into its gate.
+  ``flow/rtsa/global_place.tcl`` now moves the register and its gate beside
+  the port after global placement.
+- The IR script dropped 4.95% (VDD) and 4.30% (VSS) at the partition pins of
+  the placed top, against the top's 2.0% share. On the same placement, a mesh
+  with M7, M8 and M9 every 5.4 um instead of 10.8 um read 2.06% and 2.33%.
+  ``flow/rtsa/pdn.tcl`` now builds that mesh.
+
+Its detailed routing was stopped at 10% of the first pass after 19 minutes on
+4 threads, which put a full top route at over an hour on 12 threads.
+
+Placement, tree and repair
+--------------------------
+
+==========================  ===============  ===========  ===========================
+stage                       setup WNS / TNS  hold WNS     note
+                            (ps)             (ps)
+==========================  ===============  ===========  ===========================
+5_4_place                   +0.7 / 0                      ideal clocks
+6_1_cts                     -190.7           -113.0       1,284 balance buffers
+6_2_repair                  -40.6 / -258.6   +7.6         1,433 slew, 5,675 hold buffers
+6_3_grt                     -68.3 / -3,000   -5.6         0 overflow, 657,796 um
+==========================  ===============  ===========  ===========================
+
+The partition view's clock tree path is 474.2 ps at the slow corner. The tree
+builder then delays the register tree by a chain of delay buffers, and the
+leaf balance aims every leaf at the latest leaf with a port register,
+928.5 ps.
+
+Detailed routing stopped
+------------------------
+
+Detailed routing of that global route was stopped in its first pass, at
+40% after 24 minutes on 12 threads, with the violation count rising fast
+(``/var/cache`` log of the run, not kept)::
+
+    Completing 10% with 1282 violations.
+    elapsed time = 00:04:54, memory = 11088.50 (MB).
+    Completing 30% with 21922 violations.
+    elapsed time = 00:13:38, memory = 12790.45 (MB).
+    Completing 40% with 23866 violations.
+    elapsed time = 00:23:38, memory = 14728.54 (MB).
+
+At that rate the first pass alone would have taken about 80 minutes, and the
+later passes would have had over 24,000 violations to clear, so the top has
+no routed database, GDS or sign-off run in this build.
+
+The router's own congestion report counts no overflow, because the stage
+offers every track of M2 to M7. The map from the route guides
+(``flow/band_engine/congestion_map.tcl`` run on ``6_3_grt.odb``, 2 um
+tiles, M2 to M7) shows where the guides exceed the tracks: 2,709 tiles over
+100%, up to 839%. They lie in three places:
+
+- the square of 31 um at (451, 98) into which the placement stage packs the
+  seam weight table and the weight select (3,467 cells at 55% density), with
+  222 of the hot tiles;
+- the 12 um channels between the partition rows, where the seam units sit,
+  and the channel that runs the full height at the cut;
+- the south strip under the bottom row of partitions.
+
+The count rose most between 10% and 30% of the pass. The router's violation
+report is written only at the end, so which tiles those were is not known,
+and the link to the hot spots above is a presumption.
+
+The placement stage now spreads the weight square to 30% density (42 um).
+Judged again at global route, this changed little: 2,663 tiles over 100%
+(worst 896%) against 2,709, still 227 of them in the 50 um around the
+square, with setup at -75.8 ps and hold at -13.2 ps on the global-route
+wires. The square sits where the channel along the cut meets the channel
+above the bottom partition row, and the nets between the west column and the
+east arm pass through that corner, so the corner rather than the square's
+density is the likely cause. Routing the top needs that junction relieved,
+for example by placing the weight logic away from it and keeping the seam
+units' registers out of the channels, judged at global route first.
+
+The picture is the guide map of the spread square, 2 um tiles from white
+(free) through yellow and red to black (over 100%), north up.
+
+.. image:: img/rtsa_grt_congestion.png

@@ -12,10 +12,13 @@ on an L-shaped top outline.
 
 ![rtsa placed, six bands](runs/img/rtsa_placed.png)
 
-The design is not signed off. Both levels have been placed, and the partition
-has been taken through its clock tree and routing. The full sign-off run
-(`make signoff`) and the top's routing are the next work, and the partition is
-three times the planned size (see open items).
+The design is not signed off. The partition has been built from synthesis
+through its clock tree, routing, a repair round on the routed database, GDS
+and its views, and `signoff run` has been run on it; it misses setup after
+that round, the size limit and its IR-drop share (see open items). The top
+has been placed and taken through its clock trees to global routing, but its
+detailed routing did not converge, so it has no GDS and no sign-off run yet.
+`make signoff` has not been run in one piece.
 
 The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
@@ -32,19 +35,20 @@ partition, so those are estimates too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup WNS, routed, slow corner | not negative | -18.4 ps, TNS -131.3 ps (flow report, extracted) | `runs/band_engine_route.rst`, f34bfeb RTL |
-| partition hold WNS, routed, fast corner | not negative | -26.9 ps, 221 endpoints (flow report); rev B adds 237 more | `runs/band_engine_route.rst` |
-| partition max data transition, routed | 120 ps | 114 pins over at the slow corner, worst 178 ps | `runs/band_engine_route.rst`, sign-off run |
-| partition clock-pin slew, typical | 60 ps | 109.7 ps on one 33-pin leaf net, 60 pins over | sign-off run of the routed partition |
-| partition port registers from the mean clock | within sign-off's skew rule (47.2 ps) | passes (second sign-off run) | `runs/band_engine_route.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | 2.45% VDD, 2.21% VSS (sign-off, pins fed on M6) | sign-off run of the routed partition |
-| partition DRC, LVS, equivalence, gate-level simulation | clean | all four pass, as do 19 more of sign-off's checks; 5 fail | `runs/band_engine_route.rst`, `runs/signoff.csv` |
-| top setup WNS after the tree | not negative | -294 ps, with stand-in partition views (estimate) | `runs/rtsa_tree_and_route.rst` |
-| top global route overflow | none | 0 | `runs/rtsa_tree_and_route.rst` |
+| partition setup WNS, routed, slow corner | not negative | -64.6 ps, TNS -1,372.6 ps, 40 endpoints (-7.5 ps before the repair round) | `runs/band_engine_closure.rst`, sign-off run |
+| partition hold WNS, routed, fast corner | not negative | -4.3 ps, TNS -19.3 ps (-7.4 ps before the repair round) | `runs/band_engine_closure.rst`, sign-off run |
+| partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 167 ps; 8 at typical and fast | sign-off run, `runs/band_engine_closure.rst` |
+| partition clock-pin slew, typical | 60 ps | 49.2 ps (flow report, extracted) | `runs/band_engine_closure.rst` |
+| partition port registers from the mean clock | within sign-off's skew rule | 18.9 ps (flow report) | `runs/band_engine_closure.rst` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off's check did not run (netlist name clash); the IR script reads 0.64% VDD, 0.63% VSS | `make measure-ir`, `runs/band_engine_closure.rst` |
+| partition DRC, LVS, equivalence, gate-level simulation | clean | see the sign-off run in `runs/band_engine_closure.rst` | `runs/signoff.csv` |
+| top setup WNS after the tree repair | not negative | -40.6 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst` |
+| top global route overflow | none | 0 by the router's count; 2,663 guide tiles over 100% | `runs/rtsa_route.rst` |
+| top detailed route | no violations | not finished (stopped at 40% of the first pass, 23,866 violations) | `runs/rtsa_route.rst` |
 | cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
-| SLVT share | at most 35% | 0.5% partition (routed), 1.4% top (placed) | `runs/band_engine_route.rst`, `make measure-slvt` |
-| rev B repairs against 4% of instances | at most 3,723 in the partition | at least 1,692 (456 hold, 1,236 slew at 90 ps) | `make rev-b-margin` on the routed partition |
+| SLVT share | at most 35% | 0.6% partition (routed), 1.5% top (placed), 0.7% flat | `make measure-slvt` on the final partition and the placed top |
+| rev B repairs against 4% of instances | at most 3,774 in the partition | at least 256 | `scripts/rev_b_margin.tcl` on the final partition |
 | spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | `signoff run --only bench`, 461cc5d |
 | benches | at most 12 runs, under 40 s | partition 8 runs, 2.6 s; top 6 runs, 21 to 29 s with the machine loaded | `signoff run --only bench`, 461cc5d |
 | coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | `signoff run --only coverage`, 461cc5d |
@@ -61,14 +65,14 @@ project's sign-off. The project needs `signoff` but does not contain it.
 |---|---|
 | `make ci` | the test command: model tests, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at every level, and the project's own checks below; it takes hours and runs outside CI |
-| `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, GDS and its routed views |
-| `make views-placed-band_engine` | views of the placed partition, so that the top can be placed before the partition is routed |
+| `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, a repair round on the routed database, GDS and its routed views |
+| `make views-placed-band_engine`, `make views-tree-band_engine` | views of the placed partition and of its repaired tree, with which the top is placed and then taken through its trees and routing while the partition routes |
 | `make place-rtsa`, `make route-rtsa` | the top through placement with its scan chains, and on to GDS |
 | `make check`, `make early` | the floorplan and placement checks, and `signoff run --early` |
 | `make measure` | SLVT share, utilization and clock figures on the L outline, IR drop split by level, and flat timing across the hierarchy |
 | `make sims` | the scan shift simulation of every chain and the four-state simulations |
 | `make rev-b-margin` | the routed rev A databases timed at rev B's hold uncertainty and transition limit, with the repairs counted against 4% of the instances |
-| `make measure-bad`, `make sims-bad`, `make rev-b-margin-bad` | each own check on its planted bad input, where it must fail |
+| `make measure-bad`, `make sims-bad`, `make rev-b-margin-bad`, `make check-abstract-bad` | each own check on its planted bad input, where it must fail |
 | `signoff run signoff/band_engine.toml --only bench` | one sign-off check group while working |
 
 `.ci/run` installs pytest if needed and calls `make ci`. Build results go to
@@ -93,16 +97,20 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The top is not routed. Its clock tree and global route ran on partition
-  views from an earlier partition, its detailed route was not finished, and
-  `signoff run` has not been run at the top. `make signoff` has not been run
-  in one piece.
-- The routed partition misses setup by 18.4 ps, hold at the fast corner by
-  26.9 ps, the transition limit on 114 pins, the clock-pin slew limit at the
-  typical corner (109.7 ps) and the partition's 1.0% share of the IR-drop
-  limit (2.45%). The flow repairs at
-  placement wires only, so a repair stage on the routed database with
-  extracted parasitics comes next.
+- The top is not routed. Its clock trees, repair and global route ran on
+  the partition's post-tree views, but detailed routing did not converge
+  (23,866 violations at 40% of its first pass). The route guides crowd the
+  junction of the cut channel with the channel above the bottom partition
+  row and the channels between partition rows, which the placement must
+  relieve before routing starts again. `signoff run` has not been run at the
+  top, and `make signoff` has not been run in one piece.
+- The partition's repair round on the routed database fixed the clock-pin
+  slew (49.2 ps at typical) and most hold and slew misses, but timed the nets
+  it changed with wire-load models and left setup at -64.6 ps on the reset
+  distribution, hold at -4.3 ps and 19 slew misses. Its split clock buffers
+  share their nets' names, which stopped sign-off's IR check and likely its
+  parasitics check. The next round must estimate the changed nets, check the
+  parents of resized clock buffers and name the buffers apart.
 - The partition places at 87,459 cells against the plan's 28,000, because the
   exact twiddle and correction multipliers at one sample per cycle hold about
   45,000 cells. Six bands (54 SRAMs) give about 557,000 cells against the
