@@ -163,3 +163,15 @@ The own scripts on the final partition: SLVT 0.6% of 94,342 cells
 (``make measure-slvt``), IR drop 0.64% (VDD) and 0.63% (VSS) with the top's
 M7 every 5.4 um as the feed (``make measure-ir``), and 256 repairs needed for
 rev B against 3,774 allowed (``scripts/rev_b_margin.tcl``, REV B MARGIN PASS).
+
+The second run, on the renamed final database, passed structure,
+crossings, equiv, power and gatesim (16 of 16 items) as well, and
+``make sims`` passed: the scan shift through the four chains of the final
+partition and the 16 chains of the placed top, and the four-state runs.
+Parasitics failed only on its pending row, which had no miss under it any
+more and is removed. Clocks now failed: with the split nets extracted, four
+register clock pins read up to 64.3 ps at the typical corner
+(``u_correction/u_multiply_re/product[28]``) against 60 ps, where the flow's
+own corner report reads 49.2 ps at the worst pin; the two have not been
+reconciled. Slack,
+electrical and size stayed as in the first run.

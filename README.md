@@ -14,8 +14,9 @@ on an L-shaped top outline.
 
 The design is not signed off. The partition has been built from synthesis
 through its clock tree, routing, a repair round on the routed database, GDS
-and its views, and `signoff run` has been run on it; it misses setup after
-that round, the size limit and its IR-drop share (see open items). The top
+and its views, and `signoff run` has been run on it; it misses setup and hold after that
+round, the transition and clock-pin slew limits on a few pins, and the size
+limit (see open items). The top
 has been placed and taken through its clock trees to global routing, but its
 detailed routing did not converge, so it has no GDS and no sign-off run yet.
 `make signoff` has not been run in one piece.
@@ -38,10 +39,10 @@ partition, so those are estimates too.
 | partition setup WNS, routed, slow corner | not negative | -64.6 ps, TNS -1,372.6 ps, 40 endpoints (-7.5 ps before the repair round) | `runs/band_engine_closure.rst`, sign-off run |
 | partition hold WNS, routed, fast corner | not negative | -4.3 ps, TNS -19.3 ps (-7.4 ps before the repair round) | `runs/band_engine_closure.rst`, sign-off run |
 | partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 167 ps; 8 at typical and fast | sign-off run, `runs/band_engine_closure.rst` |
-| partition clock-pin slew, typical | 60 ps | 49.2 ps (flow report, extracted) | `runs/band_engine_closure.rst` |
+| partition clock-pin slew, typical | 60 ps | 64.3 ps on 4 of 12,251 pins (sign-off; the flow report reads 49.2 ps); 109.7 ps on the earlier routed partition | second sign-off run, `runs/band_engine_closure.rst` |
 | partition port registers from the mean clock | within sign-off's skew rule | 18.9 ps (flow report) | `runs/band_engine_closure.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off's check did not run (netlist name clash); the IR script reads 0.64% VDD, 0.63% VSS | `make measure-ir`, `runs/band_engine_closure.rst` |
-| partition DRC, LVS, equivalence, gate-level simulation | clean | see the sign-off run in `runs/band_engine_closure.rst` | `runs/signoff.csv` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | 0.92% VDD, 0.91% VSS (sign-off, fed on the 14 M6 pin shapes); 2.45% before the macro grid | second sign-off run, `runs/band_engine_closure.rst` |
+| partition LVS, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions and routing | second sign-off run, `runs/band_engine_closure.rst` |
 | top setup WNS after the tree repair | not negative | -40.6 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst` |
 | top global route overflow | none | 0 by the router's count; 2,663 guide tiles over 100% | `runs/rtsa_route.rst` |
 | top detailed route | no violations | not finished (stopped at 40% of the first pass, 23,866 violations) | `runs/rtsa_route.rst` |
@@ -107,10 +108,10 @@ The main ones are:
 - The partition's repair round on the routed database fixed the clock-pin
   slew (49.2 ps at typical) and most hold and slew misses, but timed the nets
   it changed with wire-load models and left setup at -64.6 ps on the reset
-  distribution, hold at -4.3 ps and 19 slew misses. Its split clock buffers
-  share their nets' names, which stopped sign-off's IR check and likely its
-  parasitics check. The next round must estimate the changed nets, check the
-  parents of resized clock buffers and name the buffers apart.
+  distribution, hold at -4.3 ps, 19 slew misses and four clock pins at
+  64.3 ps. The next round must estimate the changed nets, check the parents
+  of resized clock buffers, and aim the clock leaves below 55 ps with margin
+  at the typical corner.
 - The partition places at 87,459 cells against the plan's 28,000, because the
   exact twiddle and correction multipliers at one sample per cycle hold about
   45,000 cells. Six bands (54 SRAMs) give about 557,000 cells against the
