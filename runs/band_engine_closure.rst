@@ -174,4 +174,11 @@ register clock pins read up to 64.3 ps at the typical corner
 (``u_correction/u_multiply_re/product[28]``) against 60 ps, where the flow's
 own corner report reads 49.2 ps at the worst pin; the two have not been
 reconciled. Slack,
-electrical and size stayed as in the first run.
+electrical and size stayed as in the first run, and drc, lvs, routing and
+mutants passed again. The run ended::
+
+    SIGNOFF FAIL band_engine (not signed off): 22 passed; failed: ir, parasitics, clocks; open: size, slack, electrical
+
+where ir and parasitics failed only on their stale pending rows (both checks
+pass, and the rows are removed), and clocks on the four pins above, which now
+have a row.

@@ -5,8 +5,9 @@ band_engine,core_area_um2,29688.2
 band_engine,die_area_um2,30740.9
 band_engine,excepted_endpoints,0
 band_engine,exceptions,2
-band_engine,hold_slack_ns,-0.004299
+band_engine,hold_slack_ns,-0.010009
 band_engine,period_ns,0.943
+band_engine,power_mw,113.985
 band_engine,setup_slack_ns,-0.064554
 band_engine,synth_cells,83206
 band_engine,timed_endpoints,50494
