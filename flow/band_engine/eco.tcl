@@ -5,11 +5,13 @@ source flow/common/eco.tcl
 source flow/band_engine/settings.tcl
 source flow/band_engine/corners.tcl
 set build $::env(BAND_BUILD)
-set spef $build/7_3_extract.spef
+set input $build/$::env(ECO_INPUT)
+set spef $build/$::env(ECO_SPEF)
+set output $::env(ECO_OUTPUT)
 
 # Both corners with the routed wires' extraction. The constraints are read once the parasitics are in, since the port delays count from the mean clock arrival.
-puts "== open $build/7_2_route.odb (slow and fast, extracted parasitics)"
-read_db $build/7_2_route.odb
+puts "== open $input (slow and fast, extracted parasitics)"
+read_db $input
 read_libraries_by_corner {slow fast}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -37,81 +39,37 @@ set before [net_snapshot]
 set masters [master_snapshot]
 global_route -start_incremental
 
-# Clock leaves. Sign-off holds the register clock-pin slew to 60 ps at the typical corner; the routed partition's slow corner read 7% above its typical one, so 55 ps at the slow corner leaves a few ps. Each leaf driver over that is upsized, and a leaf still over it at the strongest buffer is split in two by a second buffer on the same input, placed at the centre of the half of the registers farther from the first.
-set clock_target 55.0
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach stronger {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
-  set resized 0
-  foreach entry [slow_clock_nets $clock_target] {
-    lassign $entry net_name slew
-    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {$master in {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} && $master ne $stronger} {
-      replace_cell $cell $stronger
-      incr resized
-    }
-  }
-  puts "== $resized clock buffers upsized to $stronger"
+# Clock leaves, then the tree above them. Sign-off holds the register clock-pin slew to 60 ps at the typical corner, and the routed partition's slow corner reads about 7% above its typical one, so the leaves aim at 52 ps at the slow corner. Sizing up a leaf loads its parent, so the tree's buffer inputs are held to 80 ps, well inside the 120 ps limit at every corner, and the leaves are looked at once more.
+set leaf_target 52.0
+set tree_target 80.0
+repair_clock_nets $leaf_target leaves
+repair_clock_nets $tree_target tree
+repair_clock_nets $leaf_target leaves
+
+# Estimate every net from placement and read the extraction over it again, so that the nets which the repair adds are timed with placement parasitics instead of wire-load models (EST-0027). The estimate must follow the clock changes, since repair_design stops on pending changes (EST-0104). The split clock leaves keep the extraction of all their former sinks, which is pessimistic.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
-set split 0
-foreach entry [slow_clock_nets $clock_target] {
-  lassign $entry net_name slew
-  set net [get_nets $net_name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if {![string match BUF* $master]} {
-    puts [format "== %s at %.1f ps is driven by %s and is left as it is" $net_name $slew $master]
-    continue
-  }
-  set input [get_pins -of_objects $cell -filter "direction == input"]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend sinks [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  }
-  set sinks [lsort -integer -index 3 $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set x 0
-  set y 0
-  foreach sink $far {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
-  }
-  set x [expr {double($x) / [llength $far] / $dbu}]
-  set y [expr {double($y) / [llength $far] / $dbu}]
-  set name ${net_name}_split
-  set block [ord::get_db_block]
-  set db_master [[ord::get_db] findMaster $master]
-  set new_net [odb::dbNet_create $block $name]
-  $new_net setSigType CLOCK
-  set inst [odb::dbInst_create $block $db_master $name]
-  [$inst findITerm A] connect [[sta::sta_to_db_pin $input] getNet]
-  [$inst findITerm Y] connect $new_net
-  foreach sink $far {
-    set iterm [sta::sta_to_db_pin [lindex $sink 0]]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  puts [format "== %s at %.1f ps split: %d registers moved to %s at (%.1f, %.1f)" $net_name $slew [llength $far] $name $x $y]
-  incr split
-}
-puts "== $split clock leaves split"
 
 # Slew toward rev B's 90 ps, as the tree stage aims, then setup with scan_en held low as in sign-off's functional mode, then hold at both corners with scan_en free so that the shift paths are repaired too. The hold margin of 10 ps covers rev B's uncertainty and the few ps that flat timing of the top finds.
+# The setup repair removes no buffers, since merging the routes of a removed buffer's nets stops incremental global routing (GRT-0703) where one of them is new in this session.
 repair_design -slew_margin 25 -cap_margin 10
+buffer_slow_nets 95.0 BUFx4_ASAP7_75t_L slew_$output
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_en]
+puts "== after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+puts "== worst clock pins: [lrange [lsort -real -decreasing -index 1 [slow_clock_nets 0.0]] 0 4]"
 
-# Legalize only what the repair added or resized, one site clear of its neighbours so that no routed pin loses its access.
+# Legalize only what the repair added or resized, two sites clear of its neighbours so that no routed pin loses its access. With one site, a flop's SI pin beside a new cell lost its access in the third pass of the routing (DRT-1231).
 set changed [changed_cells $masters]
-set_placement_padding -instances $changed -left 1 -right 1
+set_placement_padding -instances $changed -left 2 -right 2
 set locked [lock_placement $masters]
 detailed_placement
 unlock_placement $locked
@@ -119,9 +77,13 @@ set_placement_padding -instances $changed -left 0 -right 0
 check_placement -verbose
 
 # Route the changed nets again on the existing wires.
-destroy_changed_wires $before
+set rerouted [destroy_changed_wires $before]
 global_route -end_incremental
 file mkdir $build/reports
-route_repaired [list -output_drc $build/reports/7_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+if {$rerouted} {
+  route_repaired [list -output_drc $build/reports/${output}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+} else {
+  puts "== no net changed, the routing stands"
+}
 
-save_stage $build/7_3_eco.odb
+save_stage $build/$output.odb

@@ -1,7 +1,29 @@
 # Procs for a repair round on a routed database (both levels)
 
 # Extract the open database with the platform's rules into a SPEF. The caller must not save the database afterwards, since extraction drops the router's patches.
+# The cut resistances are the platform's per-via values from setRC.tcl (given there in kilohms); the technology LEF gives none, and without them the extraction leaves the vias out (the routed partition's worst clock-pin slew read 49.2 ps so and 64.3 ps with them).
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  set count 0
+  set rc [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+      set layer [$tech findLayer $via]
+      if {$layer eq "NULL"} {
+        error "setRC.tcl names $via, which the technology lacks"
+      }
+      $layer setResistance [expr {$kohms * 1000.0}]
+      incr count
+    }
+  }
+  close $rc
+  if {$count < 8} {
+    error "setRC.tcl gave $count via resistances, expected V1 to V8"
+  }
+}
+
 proc extract_to {spef} {
+  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   file delete $spef
@@ -86,27 +108,179 @@ proc unlock_placement {locked} {
   }
 }
 
-# Clock leaf nets, those that drive register or macro clock pins, whose worst clock-pin slew over the loaded corners exceeds the target: a list of {net slew}.
-proc slow_clock_nets {target} {
-  set found {}
-  set seen [dict create]
+# Clock nets whose worst sink slew over the loaded corners exceeds the target, as a list of {net slew}. The leaves are the nets of register and macro clock pins. The tree is every net above them, found by walking up through the buffers that drive them, with buffer inputs as its sinks.
+proc slow_clock_nets {target {scope leaves}} {
+  set worst [dict create]
+  set leaves [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction == input && is_clock == 1"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
     }
     set name [get_full_name $net]
-    set slew [get_property $pin slew_max]
-    if {![dict exists $seen $name] || [dict get $seen $name] < $slew} {
-      dict set seen $name $slew
+    dict set leaves $name 1
+    if {$scope eq "leaves"} {
+      set slew [get_property $pin slew_max]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+        dict set worst $name $slew
+      }
     }
   }
-  dict for {name slew} $seen {
+  if {$scope eq "tree"} {
+    set level [dict keys $leaves]
+    set visited [dict create]
+    while {[llength $level]} {
+      set above {}
+      foreach name $level {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {$driver eq ""} {
+          continue
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+          continue
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} {
+          continue
+        }
+        set upper [get_full_name $net]
+        set slew [get_property $input slew_max]
+        if {![dict exists $worst $upper] || [dict get $worst $upper] < $slew} {
+          dict set worst $upper $slew
+        }
+        if {![dict exists $visited $upper]} {
+          dict set visited $upper 1
+          lappend above $upper
+        }
+      }
+      set level $above
+    }
+  }
+  set found {}
+  dict for {name slew} $worst {
     if {$slew > $target} {
       lappend found [list $name $slew]
     }
   }
   return $found
+}
+
+# Repair the clock nets over the target: each driving buffer is sized up a step at a time, and a net still over the target at the strongest buffer is split by a second buffer on the same input, placed at the centre of the half of the sinks farther from the first. Returns the count of changes.
+proc repair_clock_nets {target scope} {
+  set larger {
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changes 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set slow [slow_clock_nets $target $scope]
+    set resized 0
+    set split 0
+    foreach entry $slow {
+      lassign $entry net_name slew
+      set net [get_nets $net_name]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[dict exists $larger $master]} {
+        replace_cell $cell [dict get $larger $master]
+        incr resized
+        continue
+      }
+      if {![string match BUF* $master]} {
+        puts [format "== %s at %.1f ps is driven by %s and is left as it is" $net_name $slew $master]
+        continue
+      }
+
+      # Split the farther half of the sinks off to a new buffer.
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set sinks {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend sinks [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+      if {[llength $sinks] < 2} {
+        puts [format "== %s at %.1f ps has one sink and is left as it is" $net_name $slew]
+        continue
+      }
+      set sinks [lsort -integer -index 3 $sinks]
+      set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+      set x 0
+      set y 0
+      foreach sink $far {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {round(double($x) / [llength $far])}]
+      set y [expr {round(double($y) / [llength $far])}]
+      set index 0
+      while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
+        incr index
+      }
+      set new_net [odb::dbNet_create $block clknet_split_$index]
+      $new_net setSigType CLOCK
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_split_$index]
+      [$inst findITerm A] connect [[sta::sta_to_db_pin $input] getNet]
+      [$inst findITerm Y] connect $new_net
+      foreach sink $far {
+        set iterm [sta::sta_to_db_pin [lindex $sink 0]]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      puts [format "== %s at %.1f ps split: %d sinks moved to clkbuf_split_%d at (%.1f, %.1f)" $net_name $slew [llength $far] $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr split
+    }
+    puts "== clock $scope pass $pass: [llength $slow] nets over [format %.0f $target] ps, $resized buffers sized up, $split split"
+    incr changes [expr {$resized + $split}]
+    if {!($resized + $split)} {
+      break
+    }
+  }
+  return $changes
+}
+
+# Buffer each data net whose driver is still over the slew target after repair_design, with names that begin with the prefix, which leaves a net alone when its driver has no stronger size (an AOI211x1 across 33 um of the partition's twiddle adder read 167 ps). The buffer sits at the driver and takes every load. Returns the count.
+proc buffer_slow_nets {target buffer prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_nets [dict create]
+  foreach scope {leaves tree} {
+    foreach entry [slow_clock_nets 0.0 $scope] {
+      dict set clock_nets [lindex $entry 0] 1
+    }
+  }
+  set slow {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} {
+      continue
+    }
+    lappend slow [list $pin $net $slew]
+  }
+  set index 0
+  foreach entry $slow {
+    lassign $entry pin net slew
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+    puts [format "== %s at %.1f ps buffered by %s_buffer_%d" [get_full_name $pin] $slew $prefix $index]
+    incr index
+  }
+  puts "== [llength $slow] data nets over [format %.0f $target] ps buffered"
+  return [llength $slow]
 }
 
 # Return the placed cells that a repair added or resized, as timing instances.
@@ -136,8 +310,10 @@ proc route_repaired {arguments} {
       error $message
     }
     foreach {match pin} $pins {
-      set pin [string map {\\ {}} $pin]
       set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      }
       if {$inst eq "NULL"} {
         error "$message: no cell for $pin"
       }

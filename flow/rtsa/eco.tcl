@@ -11,6 +11,7 @@ set spef $build/6_4_extract.spef
 set ::clock_tree_built 1
 open_top_corners $build/6_4_route.odb {slow fast}
 check_band_abstract $::env(RTSA_BAND_VIEWS)/band_engine.lef
+
 read_extracted $spef {slow fast}
 read_sdc constraints/rtsa_func.sdc
 read_extracted $spef {slow fast}
@@ -34,37 +35,27 @@ set before [net_snapshot]
 set masters [master_snapshot]
 global_route -start_incremental
 
-# clock leaf slew
-# Sign-off holds the register clock-pin slew to 60 ps at the typical corner, about 55 ps at the slow one with the routed wires. Each leaf driver over that is sized up one step.
-set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set resized 0
-  set slow [slow_clock_nets 55.0]
-  foreach entry $slow {
-    lassign $entry net_name slew
-    set cell [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
-    set master [get_property $cell ref_name]
-    if {[dict exists $larger $master]} {
-      replace_cell $cell [dict get $larger $master]
-      incr resized
-    }
-  }
-  puts "== clock slew pass $pass: [llength $slow] slow leaves, $resized buffers sized up"
-  if {!$resized} {
-    break
-  }
-}
+# clock leaf and tree slew
+# Sign-off holds the register clock-pin slew to 60 ps at the typical corner, so the leaves aim at 52 ps at the slow one. The tree's buffer inputs, loaded by the sized-up leaves, are held to 80 ps.
+repair_clock_nets 52.0 leaves
+repair_clock_nets 80.0 tree
+repair_clock_nets 52.0 leaves
+
+# Estimate every net from placement and read the extraction over it again, so that the nets which the repair adds are timed with placement parasitics instead of wire-load models. The estimate must follow the clock changes, since repair_design stops on pending changes (EST-0104).
+estimate_parasitics -placement
+read_extracted $spef {slow fast}
 
 # Slew toward rev B's 90 ps, then setup with scan_en held low as in sign-off's functional mode, then hold at both corners with scan_en free, with 10 ps of margin for rev B.
 repair_design -slew_margin 25 -cap_margin 10
+buffer_slow_nets 95.0 BUFx4_ASAP7_75t_L slew_6_4_eco
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 
 # Legalize only what the repair added or resized.
 set changed [changed_cells $masters]
-set_placement_padding -instances $changed -left 1 -right 1
+set_placement_padding -instances $changed -left 2 -right 2
 set locked [lock_placement $masters]
 detailed_placement
 unlock_placement $locked

@@ -72,6 +72,46 @@ foreach inst $members x $xs y $ys {
 puts [format "== moved %d cells into a square of %.1f um at (%.1f, %.1f)" [llength $members] \
   [expr {double($side) / $dbu}] [expr {double($west) / $dbu}] [expr {double($south) / $dbu}]]
 
+# seam unit move
+# The seam units pull toward the weight square at the south end, so the placer
+# put 1,814 of the 3,201 cells of seam 0 into the channel below band 1 instead
+# of the one between bands 0 and 1, which doubled the load of that channel and
+# its route guides. Every cell of a seam between two partitions of the west
+# column goes back into its own channel, with its x kept and its rows spread
+# over the channel. Legalization follows in the repair stage.
+set row_height [expr {round(0.27 * $dbu)}]
+set margin [expr {round($partition_halo * $dbu) + $row_height}]
+foreach inst [$block getInsts] {
+  if {![regexp {^g_seam\\\[(\d+)\\\]\.u_seam/} [$inst getName] -> seam]} {
+    continue
+  }
+  lappend seam_cells($seam) $inst
+}
+foreach seam [lsort -integer [array names seam_cells]] {
+  set upper [[$block findInst u_band$seam] getBBox]
+  set lower [[$block findInst u_band[expr {$seam + 1}]] getBBox]
+  if {[$upper xMin] != [$lower xMin] || [$lower yMax] >= [$upper yMin]} {
+    puts "== seam $seam: its partitions do not share a column, cells left in place"
+    continue
+  }
+  set low [expr {[$lower yMax] + $margin}]
+  set high [expr {[$upper yMin] - $margin - $row_height}]
+  set rows [expr {max(1, ($high - $low) / $row_height)}]
+  set moved 0
+  set index 0
+  foreach inst $seam_cells($seam) {
+    lassign [$inst getLocation] x y
+    if {$y >= $low && $y <= $high} {
+      continue
+    }
+    $inst setLocation $x [expr {$low + ($index % $rows) * $row_height}]
+    incr index
+    incr moved
+  }
+  puts [format "== seam %d: %d of %d cells moved into the channel from %.2f to %.2f um" $seam $moved \
+    [llength $seam_cells($seam)] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
 # credit register move
 # The placer put the spectrogram's credit register 450 um west of its port on
 # the east edge, with its unit, and the port's 500 ps budget left the wire

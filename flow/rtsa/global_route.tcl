@@ -11,13 +11,16 @@ set_dont_use $dont_use
 set_max_fanout $max_fanout [current_design]
 
 # Signals use M2 to M7, since M1 holds the rails and M8 and M9 the mesh.
-# Clocks stay on M4 and above. The seam units fill the 12 um channels, where
-# an adjustment of 0.3 overflowed M2, M4 and M6, so every track is offered.
-# M8 and M9 are named in the range with no capacity at all, because with M7
-# as the top layer the router blocks M7 over the partitions too, which left
-# 54,447 of overflow on M3 and M5, and with M9 on top it left 7.
+# Clocks stay on M4 and above. M8 and M9 are named in the range with no
+# capacity at all, because with M7 as the top layer the router blocks M7 over
+# the partitions too, which left 54,447 of overflow on M3 and M5, and with M9
+# on top it left 7.
+# Half of M2 is kept back for pin access. With every track offered, M2 carried
+# twice the demand of M4 and the detailed router stalled in the channels; an
+# adjustment of 0.3 on every layer did not converge in 40 minutes.
 set_routing_layers -signal M2-M9 -clock M4-M7
 set_global_routing_layer_adjustment [join $routing_layers -] 0.0
+set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M8-M9 1.0
 
 # route
@@ -29,6 +32,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
 
 # Timing is not repaired again here. On earlier routes the resizer was
 # stopped after six minutes of its first pass.
