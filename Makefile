@@ -120,7 +120,7 @@ $(BAND)/7_2_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_2_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAND)/7_1_grt.odb $(BAND_COMMON)
 	$(band_stage)
 
-# two repair rounds on the routed database, each with its own extraction, and the changed nets routed again
+# a repair round on the routed database with its own extraction, and the changed nets routed again
 $(BAND)/7_3_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_2_route.odb EXTRACT_OUTPUT=7_3_extract.spef
 $(BAND)/7_3_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_2_route.odb
 	$(band_stage)
@@ -128,16 +128,9 @@ $(BAND)/7_3_eco.odb: private STAGE_THREADS = $(ECO_THREADS)
 $(BAND)/7_3_eco.odb: private STAGE_ENV = ECO_INPUT=7_2_route.odb ECO_SPEF=7_3_extract.spef ECO_OUTPUT=7_3_eco
 $(BAND)/7_3_eco.odb: $(call band_sums,flow/band_engine/eco.tcl flow/common/eco.tcl) $(BAND)/7_2_route.odb $(BAND)/7_3_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
-$(BAND)/7_4_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_3_eco.odb EXTRACT_OUTPUT=7_4_extract.spef
-$(BAND)/7_4_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_3_eco.odb
-	$(band_stage)
-$(BAND)/7_4_eco.odb: private STAGE_THREADS = $(ECO_THREADS)
-$(BAND)/7_4_eco.odb: private STAGE_ENV = ECO_INPUT=7_3_eco.odb ECO_SPEF=7_4_extract.spef ECO_OUTPUT=7_4_eco
-$(BAND)/7_4_eco.odb: $(call band_sums,flow/band_engine/eco.tcl flow/common/eco.tcl) $(BAND)/7_3_eco.odb $(BAND)/7_4_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
-	$(band_stage)
 
 # fill, final database, netlist and extracted parasitics
-$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_4_eco.odb $(BAND_COMMON)
+$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_3_eco.odb $(BAND_COMMON)
 	@mkdir -p $(BAND)/final
 	$(band_stage)
 $(BAND)/final/6_final.spef $(BAND)/final/6_final.def $(BAND)/final/6_final.v: $(BAND)/final/6_final.odb ;

@@ -104,3 +104,82 @@ The picture is the guide map of the spread square, 2 um tiles from white
 (free) through yellow and red to black (over 100%), north up.
 
 .. image:: img/rtsa_grt_congestion.png
+
+Seam units back in their channels and half of M2 kept back
+----------------------------------------------------------
+
+The cells of the 6_3_grt database above were counted by region. The channel
+between bands 1 and 2 held 6,061 cells, against 2,057 to 4,973 in the
+other channels, because 1,814 of the 3,201 cells of seam 0 sat there, one
+partition south of their own channel. The seam's weight registers pull it
+toward the weight square, and the cells that the placer pushed off band 1
+landed on the nearer side. ``flow/rtsa/global_place.tcl`` now moves every
+cell of a west-column seam that lies outside its own channel into it, with
+its x kept (1,697 cells of seam 0 and 12 to 21 of seams 1 to 3 in this
+build)::
+
+    == seam 0: 1697 of 2958 cells moved into the channel from 344.80 to 353.72 um
+    == seam 4: its partitions do not share a column, cells left in place
+
+The route guides were then counted across cut lines through the seam units.
+In the channel between bands 1 and 2, 262 nets crossed the line, 256 of
+them with guides on M2, 82 on M4 and 18 on M6: global routing had been
+offered every track, so it kept the horizontal wires on M2, which the cells
+need for their pin access. The router's totals agree (M2 388,440 of demand
+against 190,340 on M4). Keeping back half of M2 moved that demand up,
+still with no overflow:
+
+=====  ==============  ==============  =====================
+layer  all tracks      half of M2      note
+=====  ==============  ==============  =====================
+M2     388,440         265,384         the rails and pins
+M4     190,340         292,254
+M6     55,909          90,096
+=====  ==============  ==============  =====================
+
+A uniform adjustment of 0.25 or 0.15 on M2 to M7 was also tried on the same
+database, and neither had finished its overflow iterations after 30
+minutes, so both were stopped. Setup on the global-route wires went from
+-107.5 ps with every track to -148.1 ps with half of M2 (hold -9.4 and
+-15.9 ps), nearly all of it in the weight square (the clock gate enables of
+the weight table, ``core_rdata``), the ``sgram_data`` outputs and the band
+5 input pipe.
+
+Second detailed routing attempt, and where it stalls
+----------------------------------------------------
+
+Detailed routing of that global route (seam units moved, half of M2 kept
+back) was started on 12 threads and stopped by hand at half of its first
+pass, to free memory for the partition's repair round, which was at 31 GB
+beside it. It stalled as the first attempt did::
+
+    Completing 10% with 1277 violations.
+    Completing 20% with 15701 violations.
+    Completing 30% with 16417 violations.
+    Completing 40% with 17920 violations.
+    Completing 50% with 32058 violations.
+    elapsed time = 00:32:23, memory = 17753.09 (MB).
+
+In the router's source (``FlexDR::searchRepair`` of an earlier release was
+read, not that of the installed one), the tiles are taken in four
+checkerboard sets, each across the whole die from west to east, and the
+count is printed as tiles finish. If the installed router does the same,
+the two jumps (10% to 20% and 40% to 50%) both fall between x = 527 and
+703 um. The top's cell area was
+then counted in 10 um bins on the same database. The hottest bins were the
+weight square at 91% to 99% (x = 460 to 490 um), the readout above the arm
+partition at 54% to 70% (x = 610 to 710 um, y = 90 to 100 um), the seams at
+47% to 73% and the south strip at 53% to 61%. The placer had been allowed
+60%, and the tree and 5,961 hold buffers filled in the rest, 1,139 of the
+hold buffers inside the square.
+
+The top's own cells take 6% of its rows (``check_floorplan``), so
+``flow/rtsa/settings.tcl`` now places at 30% density and the square is
+spread to 15%. On that placement the tree repair ends at -30.0 ps setup
+and +7.9 ps hold (5,363 hold buffers), and global routing has no overflow
+with setup at -74.9 ps and hold at -9.5 ps on its wires (against -148.1 ps
+and -15.9 ps at 60%). The readout and seam bins fell below 40%, but one
+corner of the square still held 3,153 cells in 600 um2 (85%): the square
+had been scaled from the members' placed spread, so the weight table's read
+multiplexer, placed tightly among a few far outliers, stayed tight. The
+square is now filled by rank in x and in y.

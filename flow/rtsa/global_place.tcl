@@ -28,9 +28,10 @@ global_placement -density $place_density
 # table, and the weight select into the vertical channel at the south end of
 # the west column, where global routing overflowed by 73,000 tiles. A fence
 # there made the placer diverge (GPL-0304), so the cells are moved instead,
-# with their order kept, into a square at the west end of the top region at
-# 30% density. At 55% the square's route guides asked for up to eight times
-# the tracks of its tiles. Legalization and repair follow.
+# with their order in x and in y kept, into a square at the west end of the
+# top region at 15% density. At 55% the square's route guides asked for up to
+# eight times the tracks of its tiles, and a square at 30% reached 95% in
+# places once 1,139 hold buffers had joined it. Legalization and repair follow.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [odb::Polygon_getPoints [$block getDieAreaPolygon]]
@@ -57,17 +58,28 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set side [expr {int(sqrt($area / 0.30))}]
+set side [expr {int(sqrt($area / 0.15))}]
 set west [expr {$cut_x + int($channel * $dbu)}]
 set south [expr {$arm_top + int($channel * $dbu)}]
-set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-set x_low [tcl::mathfunc::min {*}$xs]
-set y_low [tcl::mathfunc::min {*}$ys]
-set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
-set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
-foreach inst $members x $xs y $ys {
-  $inst setLocation [expr {$west + int(double($x - $x_low) / $x_span * $side)}] [expr {$south + int(double($y - $y_low) / $y_span * $side)}]
+# Place by rank, since a square scaled from the placed spread kept the read
+# multiplexer packed at 85% in a fifth of it.
+set count [llength $members]
+set ranks {}
+foreach inst $members {
+  lappend ranks [list $inst {*}[$inst getLocation]]
+}
+set index 0
+foreach entry [lsort -integer -index 1 $ranks] {
+  set square_x([lindex $entry 0]) [expr {$west + $index * $side / $count}]
+  incr index
+}
+set index 0
+foreach entry [lsort -integer -index 2 $ranks] {
+  set square_y([lindex $entry 0]) [expr {$south + $index * $side / $count}]
+  incr index
+}
+foreach inst $members {
+  $inst setLocation $square_x($inst) $square_y($inst)
 }
 puts [format "== moved %d cells into a square of %.1f um at (%.1f, %.1f)" [llength $members] \
   [expr {double($side) / $dbu}] [expr {double($west) / $dbu}] [expr {double($south) / $dbu}]]

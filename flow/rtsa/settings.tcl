@@ -19,7 +19,11 @@ set pin_layers {M4 M5}
 set pin_pitch 0.192
 
 # placement
-set place_density 0.60
+# The top's own cells fill 6% of its rows, so the placer can spread them. At
+# 60% the readout above the arm partition, the seams and the weight square
+# reached 60% to 95% of their area once the tree and hold buffers were in,
+# and detailed routing stalled there.
+set place_density 0.30
 set max_fanout 24
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
