@@ -183,3 +183,28 @@ corner of the square still held 3,153 cells in 600 um2 (85%): the square
 had been scaled from the members' placed spread, so the weight table's read
 multiplexer, placed tightly among a few far outliers, stayed tight. The
 square is now filled by rank in x and in y.
+
+On the placement with the square filled by rank (d33108b), the hottest
+10 um bin holds 56% (the band input pipes and their hold buffers in the
+12 um west strip), the square 43% at most and the readout 40%. The stages
+read:
+
+==============  ===============  ===========  ===================================
+stage           setup WNS / TNS  hold WNS     note
+                (ps)             (ps)
+==============  ===============  ===========  ===================================
+5_4_place       -8.2 / -19.2                  ideal clocks
+6_2_repair      -29.4 / -317.5   +7.1         5,297 hold buffers
+6_3_grt         -75.4 / -2,353   -15.4        0 overflow, half of M2 kept back
+==============  ===============  ===========  ===================================
+
+The picture is the cell area of that database in 5 um tiles (``make
+grt-rtsa``, ``flow/rtsa/density_map.tcl``), from white (empty) through
+yellow to red (full), north up. Only two tiles at the south-west corner of
+the square pass 90%.
+
+.. image:: img/rtsa_grt_density.png
+
+This global route has not been taken through detailed routing yet, because
+the partition's repair round took the memory that a top route needs beside
+it (31 GB of 47).

@@ -20,3 +20,11 @@ rtsa_route,rtsa,tree and repair,-40.6,-258.6,7.6,,,,
 rtsa_route,rtsa,global route,-68.3,-3000.4,-5.6,0,,,
 rtsa_route,rtsa,detailed route stopped at 40% of the first pass,,,,,23866,,
 rtsa_route_square_30,rtsa,global route,-75.8,-3070.5,-13.2,0,,,
+rtsa_route_seams,rtsa,global route with every track,-107.5,-3014.8,-9.4,0,,,
+rtsa_route_seams,rtsa,global route with half of M2,-148.1,-3319.8,-15.9,0,,,
+rtsa_route_seams,rtsa,detailed route stopped at 50% of the first pass,,,,,32058,,
+rtsa_route_density_30,rtsa,placement with repair,-6.2,-10.9,,,,,
+rtsa_route_density_30,rtsa,global route with half of M2,-74.9,-1693.0,-9.5,0,,,
+rtsa_route_square_rank,rtsa,placement with repair,-8.2,-19.2,,,,,
+rtsa_route_square_rank,rtsa,tree and repair,-29.4,-317.5,7.1,,,,
+rtsa_route_square_rank,rtsa,global route with half of M2,-75.4,-2353.0,-15.4,0,,,

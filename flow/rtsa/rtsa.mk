@@ -169,13 +169,19 @@ check-rtsa-bad: $(RTSA)/5_4_place.odb
 early-rtsa: $(RTSA)/5_4_place.odb
 	signoff run signoff/rtsa.toml --early $< --out $(RTSA)/early
 
+# cell density of the global-routed top in 5 um tiles, and its picture
+$(RTSA)/reports/6_3_grt_density.png: $(call rtsa_sums,flow/rtsa/density_map.tcl flow/band_engine/congestion_image.py) $(RTSA)/6_3_grt.odb
+	RTSA_BUILD=$(RTSA) DENSITY_STAGE=6_3_grt $(OPENROAD) flow/rtsa/density_map.tcl 2>&1 | tee $(RTSA)/logs/6_3_density.log | sed -n '/^tile\|^==/p'
+	python3 flow/band_engine/congestion_image.py $(RTSA)/reports/6_3_grt_density.csv $@
+
 # stage targets
-.PHONY: synth-rtsa floorplan-rtsa gpl-rtsa place-rtsa cts-rtsa route-rtsa clean-rtsa
+.PHONY: synth-rtsa floorplan-rtsa gpl-rtsa place-rtsa cts-rtsa grt-rtsa route-rtsa clean-rtsa
 synth-rtsa: $(RTSA)/1_synth.odb
 floorplan-rtsa: $(RTSA)/3_pdn.odb
 gpl-rtsa: $(RTSA)/5_2_chains.odb
 place-rtsa: $(RTSA)/reports/5_4_place.txt
 cts-rtsa: $(RTSA)/6_2_repair.odb
+grt-rtsa: $(RTSA)/6_3_grt.odb $(RTSA)/reports/6_3_grt_density.png
 route-rtsa: $(RTSA)/final/6_final.gds $(RTSA)/reports/6_final.txt
 clean-rtsa:
 	rm -rf $(RTSA)
