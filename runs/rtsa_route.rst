@@ -205,6 +205,28 @@ the square pass 90%.
 
 .. image:: img/rtsa_grt_density.png
 
-This global route has not been taken through detailed routing yet, because
-the partition's repair round took the memory that a top route needs beside
-it (31 GB of 47).
+Detailed routing of this global route was run on 6 threads beside the
+partition's repair round (the Makefile pins 12) and stopped by hand at half
+of its first pass, to free the memory for CI. Against the second attempt at
+the same points of the pass, it had an eighth of the violations::
+
+    Completing 10% with 541 violations.
+    Completing 20% with 1867 violations.
+    Completing 30% with 2379 violations.
+    Completing 40% with 3466 violations.
+    Completing 50% with 4242 violations.
+    elapsed time = 00:42:33, memory = 13548.26 (MB).
+
+=========================  ===============  ================  ================
+point of the first pass    60% density      60%, seams moved  30%, square by
+                           (first attempt)  (second attempt)  rank (third)
+=========================  ===============  ================  ================
+10%                        1,282            1,277             541
+20%                        20,536           15,701            1,867
+40%                        23,866           17,920            3,466
+50%                                         32,058            4,242
+=========================  ===============  ================  ================
+
+The route did not finish, so the top still has no routed database, GDS or
+sign-off run. The next run is the full detailed routing of this global
+route on 12 threads, with the top's repair round after it.

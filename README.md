@@ -14,12 +14,12 @@ on an L-shaped top outline.
 
 The design is not signed off. The partition has been built from synthesis
 through its clock tree, routing, a repair round on the routed database, GDS
-and its views, and `signoff run` has been run on it; it misses setup and hold after that
-round, the transition and clock-pin slew limits on a few pins, and the size
-limit (see open items). The top
-has been placed and taken through its clock trees to global routing, but its
-detailed routing did not converge, so it has no GDS and no sign-off run yet.
-`make signoff` has not been run in one piece.
+and its views, and `signoff run` has been run on it (see open items for what
+it misses). The top has been placed and taken through its clock trees to
+global routing. Its detailed routing stalled on the placement at 60%
+density, and on the current placement at 30% it was stopped at half of its
+first pass with an eighth of the violations, so the top has no GDS and no
+sign-off run yet. `make signoff` has not been run in one piece.
 
 The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
@@ -43,9 +43,9 @@ partition, so those are estimates too.
 | partition port registers from the mean clock | within sign-off's skew rule | 18.9 ps (flow report) | `runs/band_engine_closure.rst` |
 | partition static IR drop | 1.0% (of the 3% split 1% + 2%) | 0.92% VDD, 0.91% VSS (sign-off, fed on the 14 M6 pin shapes); 2.45% before the macro grid | second sign-off run, `runs/band_engine_closure.rst` |
 | partition LVS, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions and routing | second sign-off run, `runs/band_engine_closure.rst` |
-| top setup WNS after the tree repair | not negative | -40.6 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst` |
-| top global route overflow | none | 0 by the router's count; 2,663 guide tiles over 100% | `runs/rtsa_route.rst` |
-| top detailed route | no violations | not finished (stopped at 40% of the first pass, 23,866 violations) | `runs/rtsa_route.rst` |
+| top setup WNS after the tree repair | not negative | -29.4 ps, hold +7.1 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst`, d33108b |
+| top global route overflow | none | 0, with half of M2 kept back; setup -75.4 ps and hold -15.4 ps on its wires | `runs/rtsa_route.rst`, d33108b |
+| top detailed route | no violations | not finished (stopped at 50% of the first pass with 4,242 violations, against 32,058 on the placement at 60%) | `runs/rtsa_route.rst` |
 | cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
 | SLVT share | at most 35% | 0.6% partition (routed), 1.5% top (placed), 0.7% flat | `make measure-slvt` on the final partition and the placed top |
@@ -98,13 +98,13 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The top is not routed. Its clock trees, repair and global route ran on
-  the partition's post-tree views, but detailed routing did not converge
-  (23,866 violations at 40% of its first pass). The route guides crowd the
-  junction of the cut channel with the channel above the bottom partition
-  row and the channels between partition rows, which the placement must
-  relieve before routing starts again. `signoff run` has not been run at the
-  top, and `make signoff` has not been run in one piece.
+- The top is not routed. Placed at 60% density, its weight square, readout
+  and seams filled up to 99% of their area once the tree and hold buffers
+  were in, and detailed routing stalled (32,058 violations at half of its
+  first pass). The top now places at 30%, and its detailed routing was
+  stopped at half of the first pass with 4,242 violations to free memory.
+  `signoff run` has not been run at the top, and `make signoff` has not
+  been run in one piece.
 - The partition's repair round on the routed database fixed the clock-pin
   slew (49.2 ps at typical) and most hold and slew misses, but timed the nets
   it changed with wire-load models and left setup at -64.6 ps on the reset
