@@ -182,3 +182,88 @@ mutants passed again. The run ended::
 where ir and parasitics failed only on their stale pending rows (both checks
 pass, and the rows are removed), and clocks on the four pins above, which now
 have a row.
+
+Extraction with the cut resistances, and a new repair round
+-----------------------------------------------------------
+
+Sign-off extracts each corner after setting every cut layer's resistance
+from the platform's ``setRC.tcl`` (17.2 ohm per V1 to V3 cut, 11.8 for V4
+and V5, 8.2 for V6 and V7, 6.3 for V8). The technology LEF has none, and
+the flow's own extraction had left them at zero, which is why the flow read
+49.2 ps at the worst clock pin where sign-off read 64.3 ps.
+``extract_to`` (``flow/common/eco.tcl``) now sets the same per-cut values
+before it extracts. On the routed database before any repair the worst
+register clock pin then reads 122.6 ps at the slow corner
+(``clknet_leaf_148_clk_regs``, 16 registers), and 18 of the 411 leaves are
+over 52 ps.
+
+The repair round was rebuilt around what the earlier round and the sign-off
+runs showed:
+
+- Every leaf over 52 ps at the slow corner is sized up a step at a time,
+  and split by a second buffer at the strongest size. The tree above is then
+  held to 80 ps at its buffer inputs, since the larger leaves had loaded
+  their parents to 136 ps (sign-off's electrical misses at TT and FF).
+- The estimator is set to placement after the clock changes and the
+  extraction read over it again, so that repair_design and repair_timing
+  time new nets by placement instead of wire-load models (EST-0027 had put
+  a BUFx2 into the reset distribution). The estimate must come after the
+  clock changes, because repair_design stops on pending ones (EST-0104).
+- A data net whose driver is still over 95 ps after repair_design is
+  buffered at its driver. repair_design leaves a net alone when its driver
+  has no stronger size, as with the AOI211x1 that drove 33 um in
+  ``u_twiddle1``'s adder at 167 ps.
+- The setup repair removes no buffers. Merging the routes of a removed
+  buffer's two nets stopped incremental global routing with GRT-0703 where
+  one of them was new in the session.
+- New and resized cells keep two sites from their neighbours. With one site,
+  routing stopped in its third pass with DRT-1231 on a flop's SI pin, and
+  the retry could not find the cell, because the router prints the name
+  with its escapes.
+- The extraction and repair scripts take their input, extraction and
+  output by name, so that a second round can follow on the first round's
+  own extraction. The Makefile runs one, and a round that changes no net
+  keeps the routing as it is.
+
+The first run of this round stopped in the third pass of its routing with
+DRT-1231 on ``u_fft/u_stage5/out_im[21]`` (SI) and ``tbl_wr_addr_q[1]``
+(SE), even with two sites of padding, and the retry, now finding the cells,
+routed again from the start. The repair itself (6 threads) read::
+
+    == clock leaves pass 1: 18 nets over 52 ps, 17 buffers sized up, 1 split
+    == clock leaves pass 3: 9 nets over 52 ps, 0 buffers sized up, 9 split
+    == clock tree pass 1: 4 nets over 80 ps, 1 buffers sized up, 3 split
+    [INFO RSZ-0038] Inserted 322 buffers in 213 nets.
+    == 8 data nets over 95 ps buffered
+    [INFO RSZ-0032] Inserted 1103 hold buffers.
+    == after repair
+    worst slack max 6.50
+    worst slack min 10.00
+
+Its routing did not converge. It held 474 violations from the third pass to
+the sixty-fourth (232 shorts, mostly on M2, 176 of the 474 on a net that the
+round added, and 86 cut spacing violations on V5), where the earlier
+round had ended at 0. The cause is not analysed yet. The final stage, its
+views and the flow's corner reports were run on this database anyway, to see
+what the round does to timing:
+
+=============================  ==================  =====================
+figure (flow report, final)    before (d18a43c)    this round (14697d1)
+=============================  ==================  =====================
+setup WNS, slow                -64.6 ps            +5.5 ps
+hold WNS, fast                 -4.3 ps             -6.8 ps (TNS -32.7)
+slew misses, slow / fast       19 / 8              3 / 0 (147 ps in
+                                                   ``u_twiddle3``)
+worst clock-pin slew, typical  49.2 ps (no cuts)   58.4 ps (with cuts)
+worst clock-pin slew, slow                         68.6 ps
+port registers from the mean   18.9 ps             20.5 ps
+routing violations             0                   474
+=============================  ==================  =====================
+
+The worst clock pin is now on ``clknet_split_0``, the split half of the
+leaf that read 122.6 ps, with 17 pins at 68.6 ps at the slow corner: the
+split was timed with the pessimistic stale extraction of the whole leaf and
+its new half with a placement estimate. No ``signoff run`` was made on this
+database, because its routing has violations and the session's time ran
+out; the figures in ``signoff/pending`` for slack, electrical and clocks are
+those of the second sign-off run of the earlier database.

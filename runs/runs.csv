@@ -29,3 +29,4 @@ rtsa_route_square_rank,rtsa,placement with repair,-8.2,-19.2,,,,,
 rtsa_route_square_rank,rtsa,tree and repair,-29.4,-317.5,7.1,,,,
 rtsa_route_square_rank,rtsa,global route with half of M2,-75.4,-2353.0,-15.4,0,,,
 rtsa_route_square_rank,rtsa,detailed route stopped at 50% of the first pass (6 threads),,,,,4242,,
+band_engine_closure,band_engine,second repair round routed and extracted (474 router violations),5.5,0.0,-6.8,0,474,13267.4,94595

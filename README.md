@@ -36,11 +36,12 @@ partition, so those are estimates too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup WNS, routed, slow corner | not negative | -64.6 ps, TNS -1,372.6 ps, 40 endpoints (-7.5 ps before the repair round) | `runs/band_engine_closure.rst`, sign-off run |
-| partition hold WNS, routed, fast corner | not negative | -4.3 ps, TNS -19.3 ps (-7.4 ps before the repair round) | `runs/band_engine_closure.rst`, sign-off run |
-| partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 167 ps; 8 at typical and fast | sign-off run, `runs/band_engine_closure.rst` |
-| partition clock-pin slew, typical | 60 ps | 64.3 ps on 4 of 12,251 pins (sign-off; the flow report reads 49.2 ps); 109.7 ps on the earlier routed partition | second sign-off run, `runs/band_engine_closure.rst` |
-| partition port registers from the mean clock | within sign-off's skew rule | 18.9 ps (flow report) | `runs/band_engine_closure.rst` |
+| partition setup WNS, routed, slow corner | not negative | -64.6 ps, 40 endpoints (second sign-off run); +5.5 ps after the new repair round (flow report, routing not clean) | `runs/band_engine_closure.rst`, d18a43c and 14697d1 |
+| partition hold WNS, routed, fast corner | not negative | -10.0 ps, 16 endpoints (second sign-off run); -6.8 ps after the new repair round (flow report) | `runs/band_engine_closure.rst`, d18a43c and 14697d1 |
+| partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 167 ps, and 8 at typical and fast (second sign-off run); 3 at the slow corner, worst 147 ps, after the new repair round (flow report) | `runs/band_engine_closure.rst` |
+| partition clock-pin slew, typical | 60 ps | 64.3 ps on 4 of 12,251 pins (second sign-off run); 58.4 ps after the new repair round, with cut resistances in the flow's extraction (flow report) | `runs/band_engine_closure.rst` |
+| partition port registers from the mean clock | within sign-off's skew rule | 20.5 ps (flow report, new repair round) | `runs/band_engine_closure.rst` |
+| partition detailed routing | no violations | 0 before the new repair round; 474 after it | `runs/band_engine_closure.rst` |
 | partition static IR drop | 1.0% (of the 3% split 1% + 2%) | 0.92% VDD, 0.91% VSS (sign-off, fed on the 14 M6 pin shapes); 2.45% before the macro grid | second sign-off run, `runs/band_engine_closure.rst` |
 | partition LVS, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions and routing | second sign-off run, `runs/band_engine_closure.rst` |
 | top setup WNS after the tree repair | not negative | -29.4 ps, hold +7.1 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst`, d33108b |
@@ -105,13 +106,12 @@ The main ones are:
   stopped at half of the first pass with 4,242 violations to free memory.
   `signoff run` has not been run at the top, and `make signoff` has not
   been run in one piece.
-- The partition's repair round on the routed database fixed the clock-pin
-  slew (49.2 ps at typical) and most hold and slew misses, but timed the nets
-  it changed with wire-load models and left setup at -64.6 ps on the reset
-  distribution, hold at -4.3 ps, 19 slew misses and four clock pins at
-  64.3 ps. The next round must estimate the changed nets, check the parents
-  of resized clock buffers, and aim the clock leaves below 55 ps with margin
-  at the typical corner.
+- The flow's extraction now sets the kit's cut resistances, as sign-off
+  does. The new repair round on the routed partition brings setup to +5.5 ps,
+  the worst clock pin to 58.4 ps at typical and the slew misses to three,
+  but its incremental routing ended with 474 violations and hold at -6.8 ps
+  at the fast corner, so the partition's final database is not clean and
+  has no sign-off run. The routing violations come first.
 - The partition places at 87,459 cells against the plan's 28,000, because the
   exact twiddle and correction multipliers at one sample per cycle hold about
   45,000 cells. Six bands (54 SRAMs) give about 557,000 cells against the
