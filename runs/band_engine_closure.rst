@@ -81,7 +81,7 @@ run routed without a retry. Its routing took 37 minutes on 12 threads at up to
 The round's own log (extracted parasitics before any change, then the
 resizer's counts):
 
-==============================================  =====================
+===============================================  ======================================
 before the round (slow setup, both-corner hold)  -7.5 ps, -7.4 ps
 clock leaf drivers sized up                      24 (14 to BUFx16f, 10 to BUFx24)
 clock leaves split                               9, worst 122.6 ps before
@@ -89,7 +89,7 @@ slew repair                                      295 nets, 325 buffers, 100 resi
 setup repair                                     12 endpoints, 12 resized
 hold repair                                      923 endpoints, 1,040 buffers
 nets routed again                                1,504 changed, 1,374 new
-==============================================  =====================
+===============================================  ======================================
 
 Final database
 --------------
@@ -98,9 +98,9 @@ Final database
 The corner reports on the extracted final database
 (``flow/band_engine/report_corner.tcl``):
 
-=====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ================
 figure                                 slow        typical     fast
-=====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ================
 setup WNS / TNS (ps)                   -64.6 /     +97.3 / 0   +146.9 / 0
                                        -1,372.6
 hold WNS (ps)                          +7.7        +1.3        -4.3 (TNS -19.3)
@@ -108,8 +108,9 @@ slew violations (120 ps)               19          8           8
 worst register clock-pin slew (ps)     56.2        49.2        46.4
 clock arrival spread (ps)              73.3        71.8        74.4
 port registers, worst from the mean    18.9 ps
-cells, SLVT share                      94,342, 0.6%
-=====================================  ==========  ==========  ==========
+cells                                  94,342
+SLVT share                             0.6%
+=====================================  ==========  ==========  ================
 
 The round met its clock target (the typical corner's worst clock-pin slew is
 49.2 ps against 60 ps, from 109.7 ps on the earlier partition) but made setup
