@@ -244,7 +244,11 @@ routed again from the start. The repair itself (6 threads) read::
 Its routing did not converge. It held 474 violations from the third pass to
 the sixty-fourth (232 shorts, mostly on M2, 176 of the 474 on a net that the
 round added, and 86 cut spacing violations on V5), where the earlier
-round had ended at 0. The cause is not analysed yet. The final stage, its
+round had ended at 0. The markers were matched to the cells under them
+(within 0.3 um): 236 lie on a cell that the round added (158 of them M2
+shorts), 71 are the V5 cut spacing over a macro, where the macro grid puts
+M5 pairs every 1.08 um, and 167 are on neither. Why the router stopped
+repairing them after its third pass is not analysed yet. The final stage, its
 views and the flow's corner reports were run on this database anyway, to see
 what the round does to timing:
 
