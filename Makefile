@@ -10,11 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD = openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit
 STAGE_THREADS = $(THREADS)
 
-# Detailed routing runs on more threads, pinned so that its results repeat. The
-# partition's repair rounds route on 6, since at 12 their router took 33 GB,
-# which left no room for the top's routing beside them.
+# Detailed routing runs on more threads, pinned so that its results repeat.
 ROUTE_THREADS ?= 12
-ECO_THREADS ?= 6
 
 FORCE:
 
@@ -120,17 +117,23 @@ $(BAND)/7_2_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_2_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAND)/7_1_grt.odb $(BAND_COMMON)
 	$(band_stage)
 
-# a repair round on the routed database with its own extraction, and the changed nets routed again
+# a repair round on the routed database with its own extraction, then global and detailed routing again
 $(BAND)/7_3_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_2_route.odb EXTRACT_OUTPUT=7_3_extract.spef
 $(BAND)/7_3_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_2_route.odb
 	$(band_stage)
-$(BAND)/7_3_eco.odb: private STAGE_THREADS = $(ECO_THREADS)
 $(BAND)/7_3_eco.odb: private STAGE_ENV = ECO_INPUT=7_2_route.odb ECO_SPEF=7_3_extract.spef ECO_OUTPUT=7_3_eco
 $(BAND)/7_3_eco.odb: $(call band_sums,flow/band_engine/eco.tcl flow/common/eco.tcl) $(BAND)/7_2_route.odb $(BAND)/7_3_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
+$(BAND)/7_4_grt.odb: private STAGE_ENV = GRT_INPUT=7_3_eco.odb GRT_OUTPUT=7_4_grt
+$(BAND)/7_4_grt.odb: $(call band_sums,flow/band_engine/global_route.tcl) $(BAND)/7_3_eco.odb $(BAND_CORNERS) $(BAND_COMMON)
+	$(band_stage)
+$(BAND)/7_5_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_5_route.odb: private STAGE_ENV = ROUTE_INPUT=7_4_grt.odb ROUTE_OUTPUT=7_5_route
+$(BAND)/7_5_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAND)/7_4_grt.odb $(BAND_COMMON)
+	$(band_stage)
 
 # fill, final database, netlist and extracted parasitics
-$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_3_eco.odb $(BAND_COMMON)
+$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb $(BAND_COMMON)
 	@mkdir -p $(BAND)/final
 	$(band_stage)
 $(BAND)/final/6_final.spef $(BAND)/final/6_final.def $(BAND)/final/6_final.v: $(BAND)/final/6_final.odb ;

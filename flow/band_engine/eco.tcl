@@ -35,9 +35,7 @@ report_tns
 report_check_types -max_slew -violators
 unset_case_analysis [get_ports scan_en]
 
-set before [net_snapshot]
 set masters [master_snapshot]
-global_route -start_incremental
 
 # Clock leaves, then the tree above them. Sign-off holds the register clock-pin slew to 60 ps at the typical corner, and the routed partition's slow corner reads about 7% above its typical one, so the leaves aim at 52 ps at the slow corner. Sizing up a leaf loads its parent, so the tree's buffer inputs are held to 80 ps, well inside the 120 ps limit at every corner, and the leaves are looked at once more.
 set leaf_target 52.0
@@ -67,7 +65,7 @@ report_worst_slack -min
 report_check_types -max_slew -violators
 puts "== worst clock pins: [lrange [lsort -real -decreasing -index 1 [slow_clock_nets 0.0]] 0 4]"
 
-# Legalize only what the repair added or resized, two sites clear of its neighbours so that no routed pin loses its access. With one site, a flop's SI pin beside a new cell lost its access in the third pass of the routing (DRT-1231).
+# Legalize only what the repair added or resized, two sites clear of its neighbours. When only the changed nets were routed again, a flop's SI pin beside a new cell lost its access with one site (DRT-1231); the padding is kept for the router's pin access.
 set changed [changed_cells $masters]
 set_placement_padding -instances $changed -left 2 -right 2
 set locked [lock_placement $masters]
@@ -76,14 +74,19 @@ unlock_placement $locked
 set_placement_padding -instances $changed -left 0 -right 0
 check_placement -verbose
 
-# Route the changed nets again on the existing wires.
-set rerouted [destroy_changed_wires $before]
-global_route -end_incremental
-file mkdir $build/reports
-if {$rerouted} {
-  route_repaired [list -output_drc $build/reports/${output}_drc.rpt -drc_report_iter_step 10 -verbose 1]
-} else {
-  puts "== no net changed, the routing stands"
+# Route the whole block again from a fresh global route. Routing only the changed nets on the guides of an incremental global route held 474 violations from the third pass to the sixty-fourth (236 of them on cells that the round added, 71 of them V5 cut spacing over the macros), while the stock sequence of global and detailed routing had routed the block to none; the global and detailed routing stages therefore run again on this database.
+set block [ord::get_db_block]
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
+puts "== wires destroyed on $destroyed nets; the block is routed again from global routing"
 
 save_stage $build/$output.odb
