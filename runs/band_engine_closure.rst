@@ -272,3 +272,75 @@ its new half with a placement estimate. No ``signoff run`` was made on this
 database, because its routing has violations and the session's time ran
 out; the figures in ``signoff/pending`` for slack, electrical and clocks are
 those of the second sign-off run of the earlier database.
+
+Full routing after the repair round
+-----------------------------------
+
+The repair round of 14697d1 was run again unchanged (8 threads), with the
+same result (``worst slack max 6.50``, ``worst slack min 10.00`` on the
+earlier routing's extraction; 322 slew buffers, 8 buffered data nets, 1,103
+hold buffers, 45 clock nets resized or split). From 111f87f the round ends by
+destroying every signal wire, and the stock global and detailed routing
+scripts run again on its database as ``7_4_grt`` and ``7_5_route``, in place
+of routing only the changed nets on an incremental global route (which had
+held 474 violations).
+
+- Global route (``7_4_grt``): no overflow on any layer (M2 42.4%, M3 30.3%,
+  M4 14.9%, M5 4.5%, M6 15.5% of the resources), 589,680 um; setup -27.7 ps
+  and hold -11.3 ps with global-route wires.
+- Detailed route (``7_5_route``, 6 threads, beside the top's routing on 12):
+  1 h 48 min at up to 26.8 GB, violations 20,720, 2,399, 1,303, 32, 8, 8, 0.
+
+The flow's corner reports on the final database (``make
+build/band_engine/reports/6_final_{slow,fast,typical}.txt``):
+
+=============================  ===================  ==================
+figure (flow report, final)    incremental (474     full routing
+                               violations)          (111f87f)
+=============================  ===================  ==================
+setup WNS, slow                +5.5 ps              +0.9 ps
+hold WNS, fast                 -6.8 ps              -11.7 ps (TNS
+                                                    -393.8 ps)
+slew misses, slow              3                    19 (151.8 ps)
+worst clock-pin slew, typical  58.4 ps              74.2 ps
+worst clock-pin slew, slow     68.6 ps              82.6 ps
+port registers from the mean   20.5 ps              22.7 ps (slow)
+routing violations             474                  0
+=============================  ===================  ==================
+
+The full routing routes every net again, so the clock leaves that the round
+had sized on the earlier wires got new wires: the worst leaf is now
+``clknet_leaf_263_clk_regs`` (32 pins in ``u_correction``), which the round
+did not touch. Hold and slew moved the same way. A repair round that sizes
+and buffers only, with the few changed nets routed on the existing wires, is
+the next step; the flow does not have it yet.
+
+.. image:: img/band_engine_rerouted.png
+
+Third sign-off run
+------------------
+
+``signoff run signoff/band_engine.toml -j 4 --record`` on this database
+(111f87f, 4 cores, beside the top's repair round and CI):
+67 minutes. ``SIGNOFF FAIL``: 22 checks passed, among them drc (0 markers),
+lvs, equiv, routing's own items, grid, macros, crossings, gatesim, bench,
+coverage and mutants; setup passes at every corner. What failed::
+
+    FAIL  routing      5 of 6 items passed
+        fail pending/*: nothing fails under the pending row band_engine:routing: remove the row
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 1.0761 % (at most 1), 7.53 mV at clkbuf_leaf_163_clk_regs (222.156, 54)
+    OPEN  size         fail cells: 79501 cells (at most 78000), buffers and ties aside; 52000 planned
+    OPEN  slack        hold/func/FF: -0.011663 ns, 91 of 25073 endpoints miss, by 0.3937 ns in all
+                       hold/func/TT: -0.005535 ns, 22 endpoints; hold/func/SS: -0.001144 ns, 3 endpoints
+                       (the same in shift)
+    OPEN  electrical   slew/func/SS: 19 pins over; worst u_correction/gain_difference[13]$_DFF_P_/D 0.1518 ns (at most 0.12)
+    OPEN  clocks       slew/func/TT: 74.172 ps (at most 60), u_correction/bin_re[3][12]$_DFF_P_/CLK; 18 of 12251 pins over
+
+The routing failure is the stale pending row, now removed, since the block
+routes clean. The VSS drop is new: the earlier run failed VDD at 2.45% at the
+stage 3 register file and passed VSS; with the macro grid VDD passes and VSS
+reads 1.08% at a leaf clock buffer at (222.2, 54.0). It stands in the
+pending list as ``band_engine:ir``; its cause is not analysed. The flow's
+report and sign-off agree on hold at FF (-11.7 ps), setup at SS (+0.9 ps)
+and the clock-pin slew at TT (74.2 ps).

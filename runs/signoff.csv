@@ -1,14 +1,14 @@
 name,figure,value
 band_engine,bench_spectrum_cycles,256
-band_engine,cell_area_um2,13242.5
+band_engine,cell_area_um2,13267.4
 band_engine,core_area_um2,29688.2
 band_engine,die_area_um2,30740.9
 band_engine,excepted_endpoints,0
 band_engine,exceptions,2
-band_engine,hold_slack_ns,-0.010009
+band_engine,hold_slack_ns,-0.011663
 band_engine,period_ns,0.943
-band_engine,power_mw,113.985
-band_engine,setup_slack_ns,-0.064554
+band_engine,power_mw,114.212
+band_engine,setup_slack_ns,0.000895
 band_engine,synth_cells,83206
 band_engine,timed_endpoints,50494
-band_engine,wire_length_um,441404
+band_engine,wire_length_um,444580

@@ -3,8 +3,10 @@
 source flow/common/stage.tcl
 set build $::env(RTSA_BUILD)
 
-puts "== open $build/6_4_eco.odb"
-read_db $build/6_4_eco.odb
+# The input is the repair round's database; FILL_INPUT names another, such as the routed database before the round.
+set input [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "6_4_eco.odb"}]
+puts "== open $build/$input"
+read_db $build/$input
 
 # Decap takes every gap that it fits, filler the rest. Each gap gets the Vt of
 # its neighbours' implant, so every flavour in use is offered.

@@ -116,7 +116,8 @@ $(RTSA)/final/6_final.odb: $(call rtsa_sums,flow/rtsa/final.tcl flow/common/eco.
 
 # GDS from the final DEF with the cells' and the partition's layouts
 # KLayout finds the LEFs from the DEF's folder, so the technology file is
-# written there. The partition's register files have no layout.
+# written there. The partition's SRAMs and register files have no layout, so
+# every fake* cell may stay empty (def2stream.py fails on any other empty cell).
 RTSA_KIT := $(FLOW_HOME)/platforms/asap7
 RTSA_LEFS := $(RTSA_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(RTSA_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(RTSA_FINAL_LEF))
@@ -125,7 +126,7 @@ RTSA_LAYOUTS := $(foreach vt,L R SL,$(RTSA_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_FINAL_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(RTSA_KIT)/KLayout/asap7.lyt \
 	  --output $(RTSA)/final/rtsa.lyt --lef-files $(RTSA_LEFS) --reference-dir $(RTSA)/final
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rtsa -rd in_def=$(RTSA)/final/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rtsa -rd in_def=$(RTSA)/final/6_final.def \
 	  -rd in_files="$(RTSA_LAYOUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(RTSA)/final/rtsa.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RTSA)/logs/6_final_gds.log | sed -n '/ERROR\|WARNING/p'
 
