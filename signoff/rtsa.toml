@@ -47,6 +47,44 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical
 model = ["models/fakeram_256x64.v"]
 
 # Modes
+# Ports that the specification keeps and this build does not use
+[[allow]]
+what = "unread_input"
+names = ["band6_sample", "band7_sample"]
+reason = "the build has six bands (NUM_BANDS = 6, runs/band_count.rst), and the sample ports of bands 6 and 7 stay in the port list unread"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite register slave decodes no burst type and no protection, and starts a transfer on htrans[1] alone (NONSEQ or SEQ against IDLE or BUSY)"
+
+[[allow]]
+what = "constant_output"
+names = ["sgram_data[96]", "sgram_data[97]", "sgram_data[98]", "sgram_data[99]", "sgram_data[100]", "sgram_data[101]", "sgram_data[102]", "sgram_data[103]", "sgram_data[104]", "sgram_data[105]", "sgram_data[106]", "sgram_data[107]", "sgram_data[108]", "sgram_data[109]", "sgram_data[110]", "sgram_data[111]", "sgram_data[112]", "sgram_data[113]", "sgram_data[114]", "sgram_data[115]", "sgram_data[116]", "sgram_data[117]", "sgram_data[118]", "sgram_data[119]", "sgram_data[120]", "sgram_data[121]", "sgram_data[122]", "sgram_data[123]", "sgram_data[124]", "sgram_data[125]", "sgram_data[126]", "sgram_data[127]"]
+reason = "lanes 6 and 7 of the 128-bit spectrogram line carry the reserved code 0xFFFF, since the build has six bands"
+
+# Clock-domain crossings of the register handshake and the core reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_registers.core_ack", "u_registers.core_ready"]
+reason = "four-phase register handshake between hclk and clk: the request, its acknowledge and the core's ready flag each pass a two-flop synchroniser (rtsa_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage"]
+reason = "the core reset is asserted asynchronously and released through the reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_word", "u_ahb.request_wdata"]
+reason = "request fields, held by the AHB side from the request's rise until the acknowledge, and taken by the core in IDLE on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_error", "u_registers.core_rdata"]
+reason = "response fields, held by the core while it acknowledges, and taken by the AHB side on the synchronised acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rtsa_func.sdc"]
@@ -57,10 +95,10 @@ sdc = ["constraints/rtsa_shift.sdc"]
 
 # Scan added after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched on the database after synthesis"
+reason = "scan flops are swapped in and stitched on the database after synthesis, and the partitions' chains are joined into the top's chains there; synthesis ties the partitions' scan inputs low, and with scan_en low they carry no function"
 
 # Drivers and loads of every port, and the budgets that the specification
 # leaves to the project: the fabric reset has the AHB-Lite budget, the scan
