@@ -230,3 +230,96 @@ point of the first pass    60% density      60%, seams moved  30%, square by
 The route did not finish, so the top still has no routed database, GDS or
 sign-off run. The next run is the full detailed routing of this global
 route on 12 threads, with the top's repair round after it.
+
+Detailed routing to zero
+------------------------
+
+``make build/rtsa/6_4_route.odb`` (12 threads, the scripts of 88d5503, beside the
+partition's routing on 6) routed that global route in 2 h 29 min at up to
+17.8 GB. Violations after each pass::
+
+    9,419  1,073  400  13  8  8  2  2  2  2  0
+
+Extracted (``6_4_extract``, with the cut resistances) and timed with the
+routed partition's views at both corners, the routed top reads setup
+-93.7 ps (TNS -1,873.6 ps) and hold -40.6 ps, against -75.4 ps and -15.4 ps
+at global route. The worst slews are on long nets that the placement-stage
+repair had sized on estimates::
+
+    u_ahb/_509_/A                         120.00 1037.65 -917.65 (VIOLATED)
+    u_ahb/_471_/A1                        120.00 1003.20 -883.20 (VIOLATED)
+    u_registers/_4222_/Y                  120.00  508.22 -388.22 (VIOLATED)
+    wire2023/A                            120.00  413.43 -293.43 (VIOLATED)
+
+Repair round
+------------
+
+``make build/rtsa/6_4_eco.odb`` (12 threads for its routing) on it. The
+repair itself, timed on the extraction with placement estimates for new
+nets::
+
+    == clock leaves pass 1: 41 nets over 52 ps, 41 buffers sized up, 0 split
+    == clock tree pass 3: 5 nets over 80 ps, 0 buffers sized up, 5 split
+    [INFO RSZ-0038] Inserted 764 buffers in 603 nets.
+    == 17 data nets over 95 ps buffered
+    final |       0 |     182 |        2 |      0 |     0 |    +0.0% |    5.017 | ...
+    [INFO RSZ-0032] Inserted 298 hold buffers.
+    == wires destroyed on 2763 changed nets, 2469 new nets without wires
+
+Its routing of the 5,232 changed and new nets on the existing wires ran
+slowly beside the partition's sign-off run, CI and the top's sign-off run: its
+first pass grew from 620 violations at 10% to 6,404 at 80% after 61 minutes,
+as the partition's incremental routing had before it stalled. It was stopped
+there to give its 22 GB to the sign-off runs, so ``6_4_eco.odb`` does not
+exist, and the repair round on the routed top is still open.
+
+Final database and GDS from the routed top before repair
+--------------------------------------------------------
+
+To run sign-off at the top in this session, fill and the final stage were run
+by hand on the routed database before repair (``FILL_INPUT=6_4_route.odb``
+for ``flow/rtsa/fill.tcl``, then ``flow/rtsa/final.tcl``, 8 threads; 339,824
+fill and decap cells), and the GDS streamed with the recipe of
+``flow/rtsa/rtsa.mk``. That recipe allowed only the register files to stay
+empty, and ``def2stream.py`` failed on the partition's two SRAM masters, which
+have no layout; the recipe now allows every ``fake*`` cell, as the
+partition's does. The make targets rebuild the final database from the repair
+round once it has run.
+
+Flat timing on the routed netlists
+----------------------------------
+
+``make flat-timing`` (sta, 4 threads) on the final netlists of both levels,
+each partition copy's SPEF read with ``-path``, the top's own SPEF and the
+top's functional constraints::
+
+    == flat timing at the slow corner
+    partition copies: u_band0, u_band1, u_band2, u_band3, u_band4, u_band5
+    setup WNS -144.6 ps, TNS -5553.7 ps
+    hold WNS -80.5 ps, TNS -6168.5 ps
+    setup worst top              -49.5 ps
+    setup worst inside partition 0.9 ps
+    setup worst across boundary  -144.6 ps
+    hold worst top              -80.5 ps
+    hold worst inside partition -1.1 ps
+    hold worst across boundary  -57.2 ps
+    setup top alone -93.7 ps, partition alone 0.9 ps, flat -144.6 ps, flat less hierarchical -50.9 ps
+    hold top alone -40.5 ps, partition alone -1.1 ps, flat -80.5 ps, flat less hierarchical -40.0 ps
+
+Across the partition boundary the flat netlist reads 50.9 ps more setup miss
+and 40.0 ps more hold miss than the top timed with the partition's views.
+The worst hold is on the scan input port ``scan_in[9]`` into seam 4. Which
+part of the gap comes from the views' boundary arcs and which from the
+routed top's clock arrival at the partition pins is not analysed yet.
+
+First sign-off run at the top
+-----------------------------
+
+``signoff run signoff/rtsa.toml -j 8`` on that final database and GDS, with
+the routed partition of 111f87f as its macro (``patience = 8``). Results as
+far as the run had come when this record was written:
+
+.. image:: img/rtsa_routed.png
+
+The picture is the final DEF of the routed top before repair, drawn with
+``scripts/layout_image.py``; the M8 and M9 mesh covers most of it.

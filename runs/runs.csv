@@ -30,3 +30,6 @@ rtsa_route_square_rank,rtsa,tree and repair,-29.4,-317.5,7.1,,,,
 rtsa_route_square_rank,rtsa,global route with half of M2,-75.4,-2353.0,-15.4,0,,,
 rtsa_route_square_rank,rtsa,detailed route stopped at 50% of the first pass (6 threads),,,,,4242,,
 band_engine_closure,band_engine,second repair round routed and extracted (474 router violations),5.5,0.0,-6.8,0,474,13267.4,94595
+band_engine_reroute,band_engine,global route after the repair round,-27.7,-452.1,-11.3,0,,,
+band_engine_reroute,band_engine,full detailed route after the repair round (6 threads),0.9,0.0,-11.7,0,0,13267.4,94595
+rtsa_route_full,rtsa,detailed route on the 30% placement (12 threads) and extraction,-93.7,-1873.6,-40.6,0,0,,

@@ -12,14 +12,16 @@ on an L-shaped top outline.
 
 ![rtsa placed, six bands](runs/img/rtsa_placed.png)
 
-The design is not signed off. The partition has been built from synthesis
-through its clock tree, routing, a repair round on the routed database, GDS
-and its views, and `signoff run` has been run on it (see open items for what
-it misses). The top has been placed and taken through its clock trees to
-global routing. Its detailed routing stalled on the placement at 60%
-density, and on the current placement at 30% it was stopped at half of its
-first pass with an eighth of the violations, so the top has no GDS and no
-sign-off run yet. `make signoff` has not been run in one piece.
+The design is not signed off. Both levels have been built from synthesis to a
+routed database with no router violations, GDS and a `signoff run`. The
+partition has had a repair round on its routed database and was routed again
+in full after it; its third sign-off run passes setup, drc, lvs and
+equivalence and misses hold by 11.7 ps, the transition limit on 19 pins, the
+clock-pin slew (74.2 ps against 60 ps) and its VSS drop (1.08% against 1.0%).
+The top routed to zero violations; its repair round did not finish, so its
+final database, GDS and first sign-off run are of the routed top before
+repair, which misses setup by 93.7 ps and hold by 40.6 ps. `make signoff` has
+not been run in one piece. See the open items and `signoff/pending`.
 
 The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
@@ -30,23 +32,27 @@ message.
 Figures come from the commit or run record named in the last column. Timing is
 at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for
 hold, with 5% OCV and 30 ps setup / 5 ps hold uncertainty. The SRAM Liberty is
-typical only, so every figure on a macro path is an estimate, and every top
-figure rests on partition views that were not written from the routed
-partition, so those are estimates too.
+typical only, so every figure on a macro path is an estimate, and the top is
+timed with the routed partition's Liberty views, so its figures across a
+partition pin are estimates too (flat timing below shows how far).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup WNS, routed, slow corner | not negative | -64.6 ps, 40 endpoints (second sign-off run); +5.5 ps after the new repair round (flow report, routing not clean) | `runs/band_engine_closure.rst`, d18a43c and 14697d1 |
-| partition hold WNS, routed, fast corner | not negative | -10.0 ps, 16 endpoints (second sign-off run); -6.8 ps after the new repair round (flow report) | `runs/band_engine_closure.rst`, d18a43c and 14697d1 |
-| partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 167 ps, and 8 at typical and fast (second sign-off run); 3 at the slow corner, worst 147 ps, after the new repair round (flow report) | `runs/band_engine_closure.rst` |
-| partition clock-pin slew, typical | 60 ps | 64.3 ps on 4 of 12,251 pins (second sign-off run); 58.4 ps after the new repair round, with cut resistances in the flow's extraction (flow report) | `runs/band_engine_closure.rst` |
-| partition port registers from the mean clock | within sign-off's skew rule | 20.5 ps (flow report, new repair round) | `runs/band_engine_closure.rst` |
-| partition detailed routing | no violations | 0 before the new repair round; 474 after it | `runs/band_engine_closure.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | 0.92% VDD, 0.91% VSS (sign-off, fed on the 14 M6 pin shapes); 2.45% before the macro grid | second sign-off run, `runs/band_engine_closure.rst` |
-| partition LVS, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions and routing | second sign-off run, `runs/band_engine_closure.rst` |
+| partition setup WNS, routed, slow corner | not negative | +0.9 ps (third sign-off run: setup passes at every corner) | `runs/band_engine_closure.rst`, 111f87f |
+| partition hold WNS, routed, fast corner | not negative | -11.7 ps, 91 endpoints (-5.5 ps at typical, -1.1 ps at slow) | third sign-off run, 111f87f |
+| partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 151.8 ps; none at typical and fast | third sign-off run, 111f87f |
+| partition clock-pin slew, typical | 60 ps | 74.2 ps on 18 of 12,251 pins, since the full routing after the repair round gave the leaves new wires | third sign-off run, 111f87f |
+| partition port registers from the mean clock | within sign-off's skew rule | passes; 22.7 ps at the slow corner (flow report) | third sign-off run, 111f87f |
+| partition detailed routing | no violations | 0 (fresh global and detailed routing after the repair round, 1 h 48 min on 6 threads) | `runs/band_engine_closure.rst`, 111f87f |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a leaf clock buffer; project script: 0.64% VDD, 0.87% VSS | third sign-off run and `make measure-ir`, 111f87f |
+| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants and routing's rules | third sign-off run, 111f87f |
 | top setup WNS after the tree repair | not negative | -29.4 ps, hold +7.1 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst`, d33108b |
 | top global route overflow | none | 0, with half of M2 kept back; setup -75.4 ps and hold -15.4 ps on its wires | `runs/rtsa_route.rst`, d33108b |
-| top detailed route | no violations | not finished (stopped at 50% of the first pass with 4,242 violations, against 32,058 on the placement at 60%) | `runs/rtsa_route.rst` |
+| top detailed route | no violations | 0 (2 h 29 min on 12 threads, 17.8 GB) | `runs/rtsa_route.rst`, 88d5503 |
+| top setup and hold WNS, routed, before repair | not negative | setup -93.7 ps at SS (77 endpoints), hold -40.6 ps at SS and -33.5 ps at FF (first top sign-off run, partition views) | first top sign-off run, 5b70b01 |
+| top max data transition, routed, before repair | 120 ps | 191 pins over at SS, worst 1.038 ns at `u_ahb` | first top sign-off run |
+| top clock-pin slew and port registers | 60 ps; skew rule | pass (clocks 16 of 16) | first top sign-off run |
+| flat timing, routed netlists, slow corner | not negative | setup -144.6 ps and hold -80.5 ps; 50.9 ps and 40.0 ps worse than the top with the partition's views | `make flat-timing`, `runs/rtsa_route.rst` |
 | cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
 | SLVT share | at most 35% | 0.6% partition (routed), 1.5% top (placed), 0.7% flat | `make measure-slvt` on the final partition and the placed top |
@@ -99,19 +105,21 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The top is not routed. Placed at 60% density, its weight square, readout
-  and seams filled up to 99% of their area once the tree and hold buffers
-  were in, and detailed routing stalled (32,058 violations at half of its
-  first pass). The top now places at 30%, and its detailed routing was
-  stopped at half of the first pass with 4,242 violations to free memory.
-  `signoff run` has not been run at the top, and `make signoff` has not
-  been run in one piece.
-- The flow's extraction now sets the kit's cut resistances, as sign-off
-  does. The new repair round on the routed partition brings setup to +5.5 ps,
-  the worst clock pin to 58.4 ps at typical and the slew misses to three,
-  but its incremental routing ended with 474 violations and hold at -6.8 ps
-  at the fast corner, so the partition's final database is not clean and
-  has no sign-off run. The routing violations come first.
+- The top's repair round on its routed database did not finish: its routing
+  of 5,232 changed and new nets grew to 6,404 violations at 80% of its first
+  pass and was stopped. The top's final database and sign-off run are of the
+  routed top before repair: setup -93.7 ps, hold -40.6 ps and 191 pins over
+  the transition limit (up to 1.038 ns on long `u_ahb` nets).
+- Flat timing of the routed netlists reads 50.9 ps more setup miss and
+  40.0 ps more hold miss across the partition boundary than the top timed
+  with the partition's views.
+- The partition's full routing after its repair round gave the clock leaves
+  new wires: the clock-pin slew is 74.2 ps at typical (60 ps), hold -11.7 ps
+  and 19 transition misses. A repair that sizes and buffers only, with the
+  few changed nets routed on the existing wires, is the next step.
+- The locked top limits give the SRAMs' powers (`power.macro_mw`), but the
+  SRAMs lie inside the partition, so sign-off's power and ir checks stop at
+  the top. The project's IR script stands in.
 - The partition places at 87,459 cells against the plan's 28,000, because the
   exact twiddle and correction multipliers at one sample per cycle hold about
   45,000 cells. Six bands (54 SRAMs) give about 557,000 cells against the
