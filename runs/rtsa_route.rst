@@ -316,8 +316,80 @@ First sign-off run at the top
 -----------------------------
 
 ``signoff run signoff/rtsa.toml -j 8`` on that final database and GDS, with
-the routed partition of 111f87f as its macro (``patience = 8``). Results as
-far as the run had come when this record was written:
+the routed partition of 111f87f as its macro (``patience = 8``), beside CI.
+It was stopped after 61 minutes, with routing and drc unfinished, to give the
+machine to CI ahead of the session's end: drc had finished 32 of its 792
+windows, which put the whole check at over three hours. Every other check
+had reported::
+
+    PASS  lock, size, design, placement, bench, coverage, parasitics, corners,
+          gatesim, grid, macros, exceptions, clocks (16 of 16), constrained,
+          sdc, mutants, lvs (7 of 7)
+    FAIL  structure    4 of 6 items passed
+        fail constant_output: 32 constant outputs not listed under [[allow]] ...: sgram_data[100], ...
+        fail unread_input: 58 unread inputs not listed under [[allow]] ...: ahb_hburst[0], ...
+    FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 112 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset.u_sync.stage (clk), ...
+    FAIL  equiv        5 of 6 items passed
+        fail macros: 24 of 1440 macro inputs differ from the synthesised netlist: u_band5/scan_in[0], ...
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 191 pins over; worst u_ahb/_509_/A 1.038 ns (at most 0.12), u_ahb/_471_/A1 1.003 ns (at most 0.12)
+        fail slew/func/TT: 155 pins over; worst u_ahb/_509_/A 0.9471 ns (at most 0.12)
+        fail slew/func/FF: 146 pins over; worst u_ahb/_509_/A 0.8987 ns (at most 0.12)
+    FAIL  slack        23 of 30 items passed
+        fail setup/func/SS: -0.093673 ns (at least 0), u_distribute/common_q[171]$_DFF_P_/QN to u_band5/cfg_row_scale[14]; 77 of 13721 endpoints miss
+        fail hold/func/SS: -0.04055 ns (at least 0), u_band5/lo_bin_im[2] to g_seam[4].u_seam/u_wait/stage[0][2]$_DFF_P_/D; 130 of 13717 endpoints miss
+        fail hold/func/TT: -0.032872 ns, 311 endpoints; hold/func/FF: -0.033525 ns, 492 endpoints
+    ERROR power        error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+    ERROR ir           the same
+    FAIL  rtl          4 of 6 items passed
+        fail registers: 192 of 6965 registers' next states differ from the RTL: u_readout.buffer[1][0], ...
+        fail macros: 24 of 1440 macro inputs differ from the RTL: u_band5/scan_in[0], ...
+
+Structure, crossings and equiv came from the configuration, not the design:
+the unused band 6 and 7 ports and spectrogram lanes, the register handshake
+and reset crossings, and the partitions' scan inputs, which synthesis ties
+low, were not listed. b6cc12e lists them, and ``signoff run --only
+structure``, ``--only crossings`` and ``--only equiv`` (own ``--out``
+folders) then pass on the same database (7 of 7, 6 of 6 and 6 of 6 items).
+The power and ir errors come from the locked top limits, which give the
+SRAMs' powers although the SRAMs lie inside the partition
+(``signoff/pending`` rows ``rtsa:power`` and ``rtsa:ir``). The rtl miss on the
+readout buffer's registers is not analysed; equiv from the synthesized
+netlist passes, so it lies between the RTL and synthesis's register names.
+
+Markers in the 32 finished drc windows (counted from their report files):
+
+=====================  =======
+rule                   markers
+=====================  =======
+V7.M8.AUX.2            39,848
+V6.M7.AUX.2            7,636
+V4.M5.AUX.2            5,256
+V2.M3.AUX.2            2,628
+V5.M6.AUX.2            1,918
+LIG.S.4-5              1,307
+M4.S.5                 458
+V1.S.4                 191
+other FEOL and metal   about 1,700
+=====================  =======
+
+V7.M8.AUX.2 asks a V7 cut to be exactly as wide as the M8 above it, so it
+marks the cuts that the grid puts inside the 1.6 um M8 straps; the partition,
+whose grid ends on M6, has none of these and passes drc. The other rules'
+markers lie in the top's own rows (for instance V2.M3.AUX.2 at
+(465.231, 100.431)), which the partition's run does not see; their cause is
+not analysed. The routing check had split two of its tiles into sub-tiles
+and was still running.
+
+The IR script (``make measure-ir``) on the same database::
+
+    VDD worst drop 14.82 mV, 2.35% at u_band5/VDD (647.3010, 48.8190)
+    VSS worst drop 16.75 mV, 2.66% at u_band4/VSS (219.8130, 48.5970)
+    ir FAIL: rtsa VDD 2.35%, VSS 2.66% of 0.63 V (limit 2.0%), VDD with partition 2.99%, VSS with partition 3.53%
+
+It feeds each partition copy with 48.2 mW, its own activity estimate, where
+the partition's sign-off run reads 114.2 mW, so these drops are understated.
 
 .. image:: img/rtsa_routed.png
 

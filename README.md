@@ -52,6 +52,7 @@ partition pin are estimates too (flat timing below shows how far).
 | top setup and hold WNS, routed, before repair | not negative | setup -93.7 ps at SS (77 endpoints), hold -40.6 ps at SS and -33.5 ps at FF (first top sign-off run, partition views) | first top sign-off run, 5b70b01 |
 | top max data transition, routed, before repair | 120 ps | 191 pins over at SS, worst 1.038 ns at `u_ahb` | first top sign-off run |
 | top clock-pin slew and port registers | 60 ps; skew rule | pass (clocks 16 of 16) | first top sign-off run |
+| top static IR drop | 2.0% (3% with the partition's) | 2.35% VDD, 2.66% VSS at the partition pins (project script; 2.99% and 3.53% with the partition's); each partition fed 48.2 mW where its sign-off run reads 114.2 mW, so understated; sign-off's ir stops on the locked macro powers | `make measure-ir` on the routed top before repair, 5b70b01 |
 | flat timing, routed netlists, slow corner | not negative | setup -144.6 ps and hold -80.5 ps; 50.9 ps and 40.0 ps worse than the top with the partition's views | `make flat-timing`, `runs/rtsa_route.rst` |
 | cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
