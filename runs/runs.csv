@@ -33,3 +33,4 @@ band_engine_closure,band_engine,second repair round routed and extracted (474 ro
 band_engine_reroute,band_engine,global route after the repair round,-27.7,-452.1,-11.3,0,,,
 band_engine_reroute,band_engine,full detailed route after the repair round (6 threads),0.9,0.0,-11.7,0,0,13267.4,94595
 rtsa_route_full,rtsa,detailed route on the 30% placement (12 threads) and extraction,-93.7,-1873.6,-40.6,0,0,,
+rtsa_first_signoff,rtsa,routed top before repair: first sign-off run (stopped in drc),-93.7,-1874.0,-40.6,0,,,
