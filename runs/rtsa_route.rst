@@ -382,6 +382,28 @@ markers lie in the top's own rows (for instance V2.M3.AUX.2 at
 not analysed. The routing check had split two of its tiles into sub-tiles
 and was still running.
 
+A later reading of the same report files (40 windows had finished by the
+stop) corrects this table's weight. Sign-off's ASAP7 module counts
+V1.M2.AUX.2 to V7.M8.AUX.2, LIG.S.4-5, M4.S.5, V1.S.4 and the other rules of
+its STOCK list as markers that stock blocks break too, and does not judge
+them. Only four judged rules have markers in the finished windows:
+GCUT.AUX.1 (62), M4.W.5 (18), M2.A.1 (3) and V1.M2.EN.2 (1). Sign-off counts
+a marker only where it touches its window, and cuts each window with a
+0.6 um margin. Taking each window as the 10 um square that holds the median
+of its markers, none of these 84 markers touches its window: they lie in the
+margin, where a shape is cut off from its neighbours (a GCUT from its GATE).
+This is an inference from the report files, not a sign-off verdict.
+
+The rtl miss came from synthesis's names for the readout buffer: it writes
+the 16 entries of 64 bits as two 512-bit vectors, ``buffer[0]`` and
+``buffer[1]``, so ``buffer[1][5]`` is not the RTL's entry 1, bit 5.
+``signoff/rtsa.toml`` now lists ``u_readout.buffer`` under ``[[retimed]]``.
+``signoff run --only rtl`` on the same database then passed 7 of 8 items; the
+eighth was the pending row itself, which then had nothing to cover and is
+removed, with 2 of 21,986
+compare points resting on random cycles (``u_ahb.request_word[12]`` and
+``u_registers.word[12]``).
+
 The IR script (``make measure-ir``) on the same database::
 
     VDD worst drop 14.82 mV, 2.35% at u_band5/VDD (647.3010, 48.8190)

@@ -129,3 +129,11 @@ load_ff = 4
 module = "rtsa_ahb"
 text = ["default: begin"]
 reason = "the front end's state register only ever takes its six named codes, so the two spare codes of its three bits are never reached"
+
+# Synthesis flattens the readout buffer's 16 entries of 64 bits into two
+# 512-bit vectors named buffer[0] and buffer[1], so a netlist register such as
+# buffer[1][5] is not the RTL's entry 1, bit 5, and the proof pairs the wrong
+# registers. What the entries feed rests on the check's random runs.
+[[retimed]]
+registers = ["u_readout.buffer"]
+reason = "synthesis renames the 16 x 64-bit readout buffer as two 512-bit vectors, buffer[0] and buffer[1], whose bit names do not follow the RTL's entries"
