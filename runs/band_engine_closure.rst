@@ -344,3 +344,66 @@ reads 1.08% at a leaf clock buffer at (222.2, 54.0). It stands in the
 pending list as ``band_engine:ir``; its cause is not analysed. The flow's
 report and sign-off agree on hold at FF (-11.7 ps), setup at SS (+0.9 ps)
 and the clock-pin slew at TT (74.2 ps).
+
+Why the full routing undid the clock leaves
+-------------------------------------------
+
+Read from the databases with OpenROAD's Python odb (a short script, not
+kept; lengths from each net's routed wire and from its global-route guides):
+
+============================  ======================  ======================
+``clknet_leaf_263_clk_regs``  first routing           full routing after
+(32 clock pins, BUFx12)       (``7_2_route``)         the round (``7_5_route``)
+============================  ======================  ======================
+routed wire                   82.4 um                 120.8 um
+of it on M3                   23.9 um                 61.2 um
+of it on M6                   22.7 um                 none
+global-route guides           M2 to M6                M2 to M4 only
+============================  ======================  ======================
+
+Over all 476 and 491 clock nets, the guides of the two global routes are
+spread over the layers alike (M5 2,255 and 2,315 um, M6 1,822 and
+1,891 um), so this is no setting that the second route lost: a fresh global
+route gives single leaves other wires, and this one lost its M6 trunk and
+half again of its length, and with them 30 ps of clock-pin slew. A leaf
+sized on one routing's extraction therefore does not hold on the next.
+The next repair of the partition's clock leaves works on the final
+routing's extraction and routes only the nets that it changes, so that the
+other leaves keep their wires.
+
+The last repair round, written (stage ``7_7_eco``)
+--------------------------------------------------
+
+``flow/band_engine/eco_final.tcl`` repairs on the final routing
+(``7_5_route`` with its own extraction, ``7_6_extract.spef``) and routes only
+the nets that it changes: an incremental global route around the edits, the
+wires of the changed nets destroyed, and the detailed router on those
+alone. It aims the clock leaves at 56 ps at the slow corner (the typical
+corner read 10% lower on the routed partition, 74.2 against 82.6 ps on one
+leaf), the tree's buffer inputs at 80 ps, slew toward 95 ps, setup with a
+5 ps margin and hold with 10 ps. It ran twice in a scratch folder, on the
+same inputs as the stage (the extraction there was written by
+``flow/band_engine/extract.tcl`` from ``7_5_route``):
+
+=====================================  =========================  =========================
+                                       run 1 (leaves at 52 ps)    run 2 (leaves at 56 ps)
+=====================================  =========================  =========================
+before: setup, hold (slow, fast)       +0.9 ps, -11.7 ps          same
+worst clock net before                 82.6 ps (leaf 263)         same
+clock leaves sized / split             7 / 9                      3 / 6
+clock tree buffers sized / split       6 / 4                      6 / 4
+slew buffers (repair_design)           114 on 91 nets             114 on 91 nets
+hold buffers                           359 (758 endpoints)        343 (762 endpoints)
+after, on estimates: setup, hold       +5.25 ps, +10.01 ps        +5.25 ps, +10.01 ps
+cells added or resized                 1,245                      1,219
+nets to route                          2,246                      2,211
+routing                                stopped by memory at 20%   stopped in pin access
+                                       of pass 0 (25 GB, 0        for the top's sign-off
+                                       violations so far)         run
+=====================================  =========================  =========================
+
+The router of this round needs about as much memory as the block's full
+routing (26.8 GB), since it loads every cell and pin, so it must run with no
+other large job on the machine. ``make route-band_engine`` does not yet
+include the stage: ``final.tcl`` reads ``7_5_route.odb`` until the round has
+routed clean.

@@ -417,3 +417,132 @@ the partition's sign-off run reads 114.2 mW, so these drops are understated.
 
 The picture is the final DEF of the routed top before repair, drawn with
 ``scripts/layout_image.py``; the M8 and M9 mesh covers most of it.
+
+Repair round on the routed top
+------------------------------
+
+``make route-rtsa`` (ROUTE_THREADS = 12) ran ``flow/rtsa/eco.tcl``
+(unchanged since 14697d1) to the end on the routed top, with the routed
+partition's views of 111f87f, then fill, final, GDS and the corner reports.
+The round is the one of the earlier session, whose routing had been stopped;
+its repair came out the same (log ``build/rtsa/logs/6_4_eco.log``):
+
+- Before: setup -93.7 ps (TNS -1,873.6 ps), hold -40.6 ps, worst data slew
+  1,037.7 ps at ``u_ahb/_509_/A``.
+- Clock: 41 leaf drivers and 11 tree buffers sized up, 7 tree nets split.
+- ``repair_design``: 764 buffers on 603 nets, 29 cells resized; 17 data nets
+  still over 95 ps buffered at their drivers.
+- Setup: 182 cells resized (153 of them Vt swaps) and 2 buffers; hold: 298
+  buffers for 926 endpoints. Its estimates read +5.0 ps setup and +10.0 ps
+  hold.
+- Legalization moved the 2,694 new and resized cells around 43,564 locked
+  ones, by up to 61.3 um; 2,763 changed nets lost their wires, and 2,469 new
+  nets had none.
+- Detailed routing of those nets on the kept wires: 2 h 25 min on 12
+  threads, up to 23.2 GB; violations 8,502, 637, 522, 19, 0. Routing only the
+  changed nets took as long as the first full routing (2 h 29 min), since
+  the first two passes each took an hour over the whole die.
+
+The flow's corner report on the final database
+(``build/rtsa/reports/6_final.txt``):
+
+===========================================  =====================  =====================
+figure                                       routed, before repair  after the round
+===========================================  =====================  =====================
+setup WNS, slow (TNS)                        -93.7 ps (-1,873.6)    -50.2 ps (-458.5)
+hold WNS, fast                               -40.6 ps (slow)        -9.9 ps (+8.2 at slow)
+data pins over 120 ps, slow                  191 (sign-off)         41
+worst data slew                              1,037.7 ps             869.9 ps, same pin
+clock-pin slew, typical                      passes                 40.1 ps worst
+clk skew at the registers, slow              not read               93.2 ps
+port registers from the mean, slow           not read               44.0 ps
+===========================================  =====================  =====================
+
+What is left, read from the paths:
+
+- Setup: the worst paths run from a partition's output to a register of the
+  top far from it. ``u_band0/psd_show`` leaves the partition at 892 ps and
+  reaches ``u_spectrogram/lane_captured[0][11]`` through 25 repeaters, about
+  700 ps of wire across the die; ``u_distribute/common_q`` to
+  ``u_band5/tbl_wr_data`` is the same in the other direction. Sizing cannot
+  mend these: the capture registers have to sit at their band's port, as
+  3de02a8 did for the spectrogram credit register, which means placing the
+  top again.
+- Slew: ``core_rdata[27]`` to ``[31]`` of ``u_registers`` are constant 0 and
+  are driven by a tie cell through a BUFx2 over the whole width of the
+  register block to ``u_ahb``. The round's buffer sits at the driver, so the
+  far end still reads 870 ps. A tie cell at each load mends it; the round
+  does not have that move yet.
+- Hold: the 15 misses at the fast corner are on the seam registers' inputs
+  from the partitions' bin ports (``u_band4/up_bin_k[4]`` to
+  ``g_seam[4].u_seam/key[4]``, -9.9 ps), which the round's estimates had at
+  +10 ps.
+
+.. image:: img/rtsa_eco.png
+
+The picture is the final DEF after the round, drawn by
+``scripts/layout_image.py`` with M7 to M9 and their cuts hidden
+(``LAYOUT_HIDE="M7 M8 M9 V6 V7 V8"``), so that the channels' cells and
+signal wires show.
+
+Flat timing after the repair round
+----------------------------------
+
+``make flat-timing`` on the final netlists of both levels, with each
+partition copy's SPEF by ``read_spef -path``, one corner a session:
+
+==============================  ==============  ==============
+figure                          slow            fast
+==============================  ==============  ==============
+top alone (partition views)     setup -50.2,    setup +176.1,
+                                hold +8.2       hold -9.9
+partition alone                 setup +0.9,     setup +151.0,
+                                hold -1.1       hold -11.7
+flat, setup                     -74.0 (TNS      +125.4
+                                -2,369.2)
+flat, setup across boundary     -74.0           +295.2
+flat, hold across boundary      -8.5            -17.9
+flat, hold inside partition     -1.1            -11.7
+flat, hold at the top           -64.2           -44.0
+==============================  ==============  ==============
+
+Flat setup is 23.8 ps worse than the top timed with the views, on the same
+boundary paths. The flat top's worst hold paths start at input ports
+(``scan_in[9]``, ``band5_sample[23]``, ``pers_tready``): their input delays
+count from the mean clock arrival (``at_mean_arrival`` in the SDC), which the
+flat netlist takes over the partitions' registers as well (666.7 ps at the
+slow corner, against about 866 ps at the seam registers that these ports
+reach), so their budgets move by some 200 ps. They are an artifact of
+reading the top's SDC on the flat netlist, and not misses of the top; the
+boundary's -8.5 and -17.9 ps are.
+
+Second top sign-off run
+-----------------------
+
+``signoff run signoff/rtsa.toml -j 14 --record`` on the final database after
+the repair round (the scripts of 4421d2c; the partition's views and GDS of
+111f87f), beside ``make flat-timing`` and, for its first hour, a scratch run
+of the partition's last repair round. Every check but drc had reported
+after 73 minutes::
+
+    PASS  lock, size, design, structure (7/7), bench, equiv (6/6), coverage,
+          crossings (6/6), placement, gatesim, parasitics, corners, grid,
+          macros, exceptions, clocks (16/16), constrained, sdc, rtl (7/7),
+          mutants, lvs (7/7)
+    OPEN  electrical   slew/func/SS: 41 pins over; worst u_ahb/_509_/A 0.8699 ns (at most 0.12)
+                       slew/func/TT: 22 pins; slew/func/FF: 18 pins (the same in shift)
+    OPEN  slack        setup/func/SS: -0.050181 ns, u_band0/psd_show to
+                       u_spectrogram/lane_captured[0][11]$_SDFF_PN1_/D; 33 of 13721 endpoints miss
+                       hold/func/TT: -0.002565 ns, 4 endpoints; hold/func/FF: -0.00987 ns,
+                       u_band4/up_bin_k[4] to g_seam[4].u_seam/key[4]$_DFF_P_/D, 15 endpoints
+                       (the same in shift)
+    OPEN  ir, power    error run: power.macro_mw: fakeram_256x64 must be a macro of the layout
+    FAIL  routing      5 of 6 items passed
+        fail pending/*: nothing fails under the pending row rtsa:routing: remove the row
+
+Against the first run: structure, crossings and equiv pass with the
+configuration of b6cc12e, rtl passes with the readout buffer under
+``[[retimed]]`` (4421d2c), routing finishes and passes (its row is removed
+from ``signoff/pending``), setup goes from -93.7 to -50.2 ps and 77 to 33
+endpoints, hold from -40.6 ps (SS) and 492 endpoints (FF) to -9.9 ps and 15,
+and the transition misses from 191 to 41 pins.

@@ -30,6 +30,16 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.load_layout(def_file, options, True)
     view.max_hier()
+    # LAYOUT_HIDE names layers to leave out, such as the top's M8 and M9 mesh
+    hidden = os.environ.get("LAYOUT_HIDE", "").split()
+    if hidden:
+        found = view.begin_layers()
+        while not found.at_end():
+            node = found.current()
+            if node.source.split("@")[0].split(" ")[0].split(".")[0] in hidden or node.source.split("@")[0].split(" ")[0] in hidden or node.name in hidden:
+                node.visible = False
+                view.set_layer_properties(found, node)
+            found.next()
     view.zoom_fit()
     view.save_image(png_file, width, height)
     print(f"wrote {png_file}")

@@ -18,10 +18,12 @@ partition has had a repair round on its routed database and was routed again
 in full after it; its third sign-off run passes setup, drc, lvs and
 equivalence and misses hold by 11.7 ps, the transition limit on 19 pins, the
 clock-pin slew (74.2 ps against 60 ps) and its VSS drop (1.08% against 1.0%).
-The top routed to zero violations; its repair round did not finish, so its
-final database, GDS and first sign-off run are of the routed top before
-repair, which misses setup by 93.7 ps and hold by 40.6 ps. `make signoff` has
-not been run in one piece. See the open items and `signoff/pending`.
+The top has had its repair round on the routed database, which routed clean;
+its second sign-off run misses setup by 50.2 ps (33 endpoints, from partition
+outputs to top registers across the die), hold by 9.9 ps (15 endpoints) and
+the transition limit on 41 pins, and passes rtl, lvs, clocks, equivalence and
+crossings. `make signoff` has not been run in one piece. See the open items
+and `signoff/pending`.
 
 The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
@@ -50,10 +52,12 @@ partition pin are estimates too (flat timing below shows how far).
 | top global route overflow | none | 0, with half of M2 kept back; setup -75.4 ps and hold -15.4 ps on its wires | `runs/rtsa_route.rst`, d33108b |
 | top detailed route | no violations | 0 (2 h 29 min on 12 threads, 17.8 GB) | `runs/rtsa_route.rst`, 88d5503 |
 | top setup and hold WNS, routed, before repair | not negative | setup -93.7 ps at SS (77 endpoints), hold -40.6 ps at SS and -33.5 ps at FF (first top sign-off run, partition views) | first top sign-off run, 5b70b01 |
+| top setup and hold WNS, after the repair round | not negative | setup -50.2 ps at SS (33 endpoints, TNS -458.5 ps); hold -9.9 ps at FF (15 endpoints), -2.6 ps at TT (4) | second top sign-off run, `runs/rtsa_route.rst` |
 | top max data transition, routed, before repair | 120 ps | 191 pins over at SS, worst 1.038 ns at `u_ahb` | first top sign-off run |
-| top clock-pin slew and port registers | 60 ps; skew rule | pass (clocks 16 of 16) | first top sign-off run |
+| top max data transition, after the repair round | 120 ps | 41 pins over at SS, worst 0.870 ns on a constant net from `u_registers` to `u_ahb` | second top sign-off run |
+| top clock-pin slew and port registers | 60 ps; skew rule | pass (clocks 16 of 16); worst clock pin 40.1 ps at typical, port registers within 44.0 ps of the mean (flow report) | second top sign-off run |
 | top static IR drop | 2.0% (3% with the partition's) | 2.35% VDD, 2.66% VSS at the partition pins (project script; 2.99% and 3.53% with the partition's); each partition fed 48.2 mW where its sign-off run reads 114.2 mW, so understated; sign-off's ir stops on the locked macro powers | `make measure-ir` on the routed top before repair, 5b70b01 |
-| flat timing, routed netlists, slow corner | not negative | setup -144.6 ps and hold -80.5 ps; 50.9 ps and 40.0 ps worse than the top with the partition's views | `make flat-timing`, `runs/rtsa_route.rst` |
+| flat timing, routed netlists, slow corner | not negative | after the repair round: setup -74.0 ps (23.8 ps worse than with the views), hold across the boundary -8.5 ps; the flat top's worst hold, -64.2 ps on input ports, comes from the port budgets' mean clock arrival, which the flat netlist takes over the partitions' registers too | `make flat-timing`, `runs/rtsa_route.rst` |
 | cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
 | SLVT share | at most 35% | 0.6% partition (routed), 1.5% top (placed), 0.7% flat | `make measure-slvt` on the final partition and the placed top |
@@ -106,18 +110,28 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The top's repair round on its routed database did not finish: its routing
-  of 5,232 changed and new nets grew to 6,404 violations at 80% of its first
-  pass and was stopped. The top's final database and sign-off run are of the
-  routed top before repair: setup -93.7 ps, hold -40.6 ps and 191 pins over
-  the transition limit (up to 1.038 ns on long `u_ahb` nets).
-- Flat timing of the routed netlists reads 50.9 ps more setup miss and
-  40.0 ps more hold miss across the partition boundary than the top timed
-  with the partition's views.
+- The top's worst setup paths run from partition outputs to top registers
+  at the far side of the die (`u_band0/psd_show` to the spectrogram's lane 0
+  capture registers through 25 repeaters, about 700 ps of wire). The capture
+  registers have to be placed at their band's port, which means placing the
+  top again.
+- Five constant-0 nets of the register block's read data cross it from a
+  tie cell through one buffer and read up to 0.87 ns of transition at
+  `u_ahb`; a tie cell at each load is not yet a move of the flow.
+- The top's repair round touched 5,232 nets, and routing them on the kept
+  wires took as long as the first full routing (2 h 25 min).
 - The partition's full routing after its repair round gave the clock leaves
-  new wires: the clock-pin slew is 74.2 ps at typical (60 ps), hold -11.7 ps
-  and 19 transition misses. A repair that sizes and buffers only, with the
-  few changed nets routed on the existing wires, is the next step.
+  new wires (one leaf went from 82 to 121 um and lost its M6 trunk): the
+  clock-pin slew is 74.2 ps at typical (60 ps), hold -11.7 ps and 19
+  transition misses. The last repair round, which sizes and buffers on the
+  final routing and routes only the nets that it changes
+  (`flow/band_engine/eco_final.tcl`, stage `7_7_eco`), is written and its
+  repair has run in a scratch folder (1,219 cells added or resized, estimates
+  +5.3 ps setup and +10.0 ps hold), but its routing has not finished: the
+  first run was stopped by the machine's memory at 20% of the router's first
+  pass (25 GB) beside the top's repair round, and the second was stopped in
+  pin access to leave the memory to the top's sign-off run. The final
+  database still comes from `7_5_route`.
 - The locked top limits give the SRAMs' powers (`power.macro_mw`), but the
   SRAMs lie inside the partition, so sign-off's power and ir checks stop at
   the top. The project's IR script stands in.
