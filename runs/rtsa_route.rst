@@ -522,8 +522,9 @@ Second top sign-off run
 ``signoff run signoff/rtsa.toml -j 14 --record`` on the final database after
 the repair round (the scripts of 4421d2c; the partition's views and GDS of
 111f87f), beside ``make flat-timing`` and, for its first hour, a scratch run
-of the partition's last repair round. Every check but drc had reported
-after 73 minutes::
+of the partition's last repair round: 2 h 18 min (drc 8,270 s, of it 16
+minutes to cut the 792 windows; every other check had reported after 73
+minutes). ``SIGNOFF FAIL``, 22 checks passed::
 
     PASS  lock, size, design, structure (7/7), bench, equiv (6/6), coverage,
           crossings (6/6), placement, gatesim, parasitics, corners, grid,
@@ -539,6 +540,23 @@ after 73 minutes::
     OPEN  ir, power    error run: power.macro_mw: fakeram_256x64 must be a macro of the layout
     FAIL  routing      5 of 6 items passed
         fail pending/*: nothing fails under the pending row rtsa:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 8270 s
+        fail pending/*: nothing fails under the pending row rtsa:drc: remove the row
+        note: the deck ran on 792 of the die's 3960 windows; --seed draws others
+        note: 969727 markers lie in 18 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 1 items passed
+        fail band_engine: build/signoff/band_engine/report.json says FAIL
+    PASS  goals
+
+Routing and drc failed only on their pending rows, which had nothing left to
+cover and are removed: the top routes clean to sign-off's check, and the
+kit's deck finds no judged marker in the 792 windows drawn. The project's
+reading of the window reports (the same inference as above) also finds
+1,638 markers of judged rules (1,202 of them GCUT.AUX.1), all in the windows' cut
+margins and none touching a window. ``levels`` needs a passing run of the
+partition at its own level; the partition's last run (111f87f) is a FAIL, and
+the item is listed as ``rtsa:levels``. The run wrote the top's figures to
+``runs/signoff.csv``.
 
 Against the first run: structure, crossings and equiv pass with the
 configuration of b6cc12e, rtl passes with the readout buffer under

@@ -35,4 +35,4 @@ band_engine_reroute,band_engine,full detailed route after the repair round (6 th
 rtsa_route_full,rtsa,detailed route on the 30% placement (12 threads) and extraction,-93.7,-1873.6,-40.6,0,0,,
 rtsa_first_signoff,rtsa,routed top before repair: first sign-off run (stopped in drc),-93.7,-1874.0,-40.6,0,,,
 rtsa_eco,rtsa,repair round on the routed top: changed nets routed on the kept wires (12 threads) and extracted,-50.2,-458.5,-9.9,0,0,6743.3,46258
-rtsa_second_signoff,rtsa,after the repair round: second sign-off run (drc still running when recorded),-50.2,-458.5,-9.9,0,,6743.3,46258
+rtsa_second_signoff,rtsa,after the repair round: second sign-off run (drc on 792 of 3960 windows: no judged marker),-50.2,-458.5,-9.9,0,0,6743.3,46258

@@ -21,8 +21,8 @@ clock-pin slew (74.2 ps against 60 ps) and its VSS drop (1.08% against 1.0%).
 The top has had its repair round on the routed database, which routed clean;
 its second sign-off run misses setup by 50.2 ps (33 endpoints, from partition
 outputs to top registers across the die), hold by 9.9 ps (15 endpoints) and
-the transition limit on 41 pins, and passes rtl, lvs, clocks, equivalence and
-crossings. `make signoff` has not been run in one piece. See the open items
+the transition limit on 41 pins, and passes drc (on the 792 windows that it
+draws), routing, rtl, lvs, clocks, equivalence and crossings. `make signoff` has not been run in one piece. See the open items
 and `signoff/pending`.
 
 The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
@@ -56,6 +56,7 @@ partition pin are estimates too (flat timing below shows how far).
 | top max data transition, routed, before repair | 120 ps | 191 pins over at SS, worst 1.038 ns at `u_ahb` | first top sign-off run |
 | top max data transition, after the repair round | 120 ps | 41 pins over at SS, worst 0.870 ns on a constant net from `u_registers` to `u_ahb` | second top sign-off run |
 | top clock-pin slew and port registers | 60 ps; skew rule | pass (clocks 16 of 16); worst clock pin 40.1 ps at typical, port registers within 44.0 ps of the mean (flow report) | second top sign-off run |
+| top DRC, LVS, routing, equivalence, rtl, crossings | clean | drc passes on 792 of 3,960 windows (no judged marker; 969,727 in the rules that sign-off counts as stock), lvs 7 of 7, routing, equiv, rtl and crossings pass; levels fails until the partition passes | second top sign-off run, 4421d2c |
 | top static IR drop | 2.0% (3% with the partition's) | 2.35% VDD, 2.66% VSS at the partition pins (project script; 2.99% and 3.53% with the partition's); each partition fed 48.2 mW where its sign-off run reads 114.2 mW, so understated; sign-off's ir stops on the locked macro powers | `make measure-ir` on the routed top before repair, 5b70b01 |
 | flat timing, routed netlists, slow corner | not negative | after the repair round: setup -74.0 ps (23.8 ps worse than with the views), hold across the boundary -8.5 ps; the flat top's worst hold, -64.2 ps on input ports, comes from the port budgets' mean clock arrival, which the flat netlist takes over the partitions' registers too | `make flat-timing`, `runs/rtsa_route.rst` |
 | cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
