@@ -522,9 +522,9 @@ Second top sign-off run
 ``signoff run signoff/rtsa.toml -j 14 --record`` on the final database after
 the repair round (the scripts of 4421d2c; the partition's views and GDS of
 111f87f), beside ``make flat-timing`` and, for its first hour, a scratch run
-of the partition's last repair round: 2 h 18 min (drc 8,270 s, of it 16
-minutes to cut the 792 windows; every other check had reported after 73
-minutes). ``SIGNOFF FAIL``, 22 checks passed::
+of the partition's last repair round: about 2 h 28 min (drc reported at
+8,270 s, after 16 minutes of cutting the 792 windows and 97 of running the
+deck on them; every other check had reported after 73 minutes). ``SIGNOFF FAIL``, 22 checks passed::
 
     PASS  lock, size, design, structure (7/7), bench, equiv (6/6), coverage,
           crossings (6/6), placement, gatesim, parasitics, corners, grid,
