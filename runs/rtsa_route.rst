@@ -523,7 +523,7 @@ Second top sign-off run
 the repair round (the scripts of 4421d2c; the partition's views and GDS of
 111f87f), beside ``make flat-timing`` and, for its first hour, a scratch run
 of the partition's last repair round: about 2 h 28 min (drc reported at
-8,270 s, after 16 minutes of cutting the 792 windows and 97 of running the
+8,270 s, after 16 minutes of cutting the 792 windows and 87 of running the
 deck on them; every other check had reported after 73 minutes). ``SIGNOFF FAIL``, 22 checks passed::
 
     PASS  lock, size, design, structure (7/7), bench, equiv (6/6), coverage,
