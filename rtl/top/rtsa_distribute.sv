@@ -26,7 +26,10 @@ module rtsa_distribute #(
     end
 
     // Register again beside each partition
-    always_ff @(posedge clk) begin
+    // The copies have one input, and synthesis merges equal registers, which
+    // left one bank driving all partitions across the die; keep holds one
+    // bank per partition, so that placement can put it at its partition's pins.
+    (* keep *) always_ff @(posedge clk) begin
       common_q[band] <= common_shared;
       band_q[band]   <= band_shared[band];
     end
