@@ -133,16 +133,24 @@ $(BAND)/7_5_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAN
 	$(band_stage)
 
 # the last repair round on the final routing: sizes and buffers, routing only the nets that it changes
-# Not yet part of route-band_engine: the final database still comes from 7_5_route until this round has routed clean.
 $(BAND)/7_6_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_5_route.odb EXTRACT_OUTPUT=7_6_extract.spef
 $(BAND)/7_6_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb
 	$(band_stage)
 $(BAND)/7_7_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_7_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb $(BAND)/7_6_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
+# a second round with the tree left as routed, for the hold misses that the first round's clock changes leave
+# Not yet part of route-band_engine: its routing ended with 57 router violations, so the final database still comes from 7_7_eco.
+$(BAND)/7_8_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_7_eco.odb EXTRACT_OUTPUT=7_8_extract.spef
+$(BAND)/7_8_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb
+	$(band_stage)
+$(BAND)/7_9_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_9_eco.odb: private STAGE_ENV = ECO_INPUT=7_7_eco.odb ECO_SPEF=7_8_extract.spef ECO_OUTPUT=7_9_eco ECO_CLOCKS=0
+$(BAND)/7_9_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND)/7_8_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
+	$(band_stage)
 
 # fill, final database, netlist and extracted parasitics
-$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb $(BAND_COMMON)
+$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND_COMMON)
 	@mkdir -p $(BAND)/final
 	$(band_stage)
 $(BAND)/final/6_final.spef $(BAND)/final/6_final.def $(BAND)/final/6_final.v: $(BAND)/final/6_final.odb ;

@@ -5,9 +5,14 @@ source flow/common/eco.tcl
 source flow/band_engine/settings.tcl
 source flow/band_engine/corners.tcl
 set build $::env(BAND_BUILD)
-set input $build/7_5_route.odb
-set spef $build/7_6_extract.spef
-set output 7_7_eco
+# The first round (7_7_eco) repairs the clock leaves and the data; the second
+# (7_9_eco, ECO_CLOCKS=0) leaves the tree as routed and repairs the hold
+# misses that the first round's clock changes left (-7.1 ps at the fast
+# corner on scan paths after its routing).
+set input $build/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_5_route.odb"}]
+set spef $build/[expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "7_6_extract.spef"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_7_eco"}]
+set clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
 
 # A fresh global route gives single clock leaves other wires (clknet_leaf_263_clk_regs went from 82 to 121 um and lost its M6 trunk, 30 ps more clock-pin slew), so this round keeps every wire that it does not have to change.
 puts "== open $input (slow and fast, extracted parasitics)"
@@ -43,9 +48,13 @@ set masters [master_snapshot]
 global_route -start_incremental
 
 # Clock leaves on their final wires: sign-off holds the register clock-pin slew to 60 ps at the typical corner, which read 10% under the slow corner on the routed partition (74.2 and 82.6 ps on one leaf), so the leaves aim at 56 ps at the slow corner, about 50 ps at the typical one. The tree's buffer inputs are held to 80 ps. A leaf that is split keeps the extraction of all its former sinks, which overstates it.
-repair_clock_nets 56.0 leaves
-repair_clock_nets 80.0 tree
-repair_clock_nets 56.0 leaves
+if {$clocks} {
+  repair_clock_nets 56.0 leaves
+  repair_clock_nets 80.0 tree
+  repair_clock_nets 56.0 leaves
+} else {
+  puts "== clock tree left as routed"
+}
 
 # The nets that the repair adds are timed with placement estimates under the extraction of the rest (EST-0027, EST-0104).
 estimate_parasitics -placement

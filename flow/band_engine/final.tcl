@@ -4,8 +4,8 @@ source flow/common/stage.tcl
 source flow/common/eco.tcl
 set build $::env(BAND_BUILD)
 
-puts "== open $build/7_5_route.odb"
-read_db $build/7_5_route.odb
+puts "== open $build/7_7_eco.odb"
+read_db $build/7_7_eco.odb
 read_corner_libraries slow
 
 # Rename each cell that shares a net's name, as the repair round's split clock buffers do, since a written netlist cannot hold both.
