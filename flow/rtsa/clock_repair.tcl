@@ -59,7 +59,18 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 # hold at the fast corner
-repair_timing -hold -hold_margin 10
+# One call can stop early: with the port registers anchored, the first call
+# gave up after 31 buffers at -47.6 ps (RSZ-0064) on the seam inputs from the
+# partitions' bin ports, and a second call on its database reached +10.0 ps
+# with 127 more. The call is repeated, up to three times, while hold misses.
+for {set call 1} {$call <= 3} {incr call} {
+  repair_timing -hold -hold_margin 10
+  set hold [sta::worst_slack_cmd min]
+  puts [format "== hold repair call %d: worst hold slack %.1f ps" $call [expr {$hold * 1e12}]]
+  if {$hold >= 0.0} {
+    break
+  }
+}
 
 # legalize
 detailed_placement
