@@ -407,3 +407,86 @@ routing (26.8 GB), since it loads every cell and pin, so it must run with no
 other large job on the machine. ``make route-band_engine`` does not yet
 include the stage: ``final.tcl`` reads ``7_5_route.odb`` until the round has
 routed clean.
+
+The last repair round, routed (7_7_eco)
+---------------------------------------
+
+``make build/band_engine/7_7_eco.odb`` (``ROUTE_THREADS=12``, the script of
+3a1353a, alone on the machine) ran the round on ``7_5_route`` and its
+extraction. The repair was the same as the scratch folder's second run:
+1,219 cells added or resized, 2,211 nets to route, estimates +5.25 ps setup
+and +10.01 ps hold. The detailed router took 40 min 49 s and peaked at
+33.4 GB, and ended with 0 violations. ``final.tcl`` now reads
+``7_7_eco.odb`` (bb61d1d). The stage's log was later overwritten by a
+make run that restarted the stage and was stopped at once (the database is
+the one written at the end of this run); its figures here were read from it
+before.
+
+The partition's own corner reports on the final database
+(``make .../reports/6_final_{slow,fast,typical}.txt``)::
+
+    slow     setup WNS 4.4 ps, TNS 0.0 ps; hold WNS 1.8 ps
+    fast     setup WNS 151.5 ps; hold WNS -7.1 ps, TNS -26.5 ps
+    typical  setup WNS 111.1 ps; hold WNS -0.9 ps, TNS -0.9 ps
+    cells 95,773 (hold buffers 4,857, 2.65% of cell area), SLVT 0.6%
+    slew violations 0 at every corner
+    worst clock-pin slew 68.5 ps (slow), 59.4 ps (typical), 55.2 ps (fast),
+      on clknet_split_17, a leaf that the round split
+    port registers: worst 21.2 ps from the mean (slow)
+
+The fast-corner hold misses are scan paths (QN to SI) between registers on
+leaves that the round changed: ``u_fft/u_twiddle1/looked_up_re[26]`` to
+``out_re[16]`` launches at 218.5 ps and captures at 276.2 ps, so the 58 ps of
+skew exceeds the hold buffer the round put there. The round repaired hold on
+placement estimates for the split leaves' new nets, which the routing then
+changed.
+
+.. image:: img/band_engine_7_7_eco.png
+
+Fourth sign-off run
+-------------------
+
+``signoff run signoff/band_engine.toml -j 8 --record`` on this final
+database (scripts of a64e11a for the partition, 8 cores, beside the top's
+placement runs): about 36 minutes. ``SIGNOFF FAIL``: 23 checks passed, among
+them drc, lvs, equiv, routing, rtl, mutants, gatesim, macros, power and
+corners. What did not::
+
+    OPEN  size         fail cells: 79501 cells (at most 78000), buffers and ties aside; 52000 planned
+    OPEN  slack        hold/func/FF: -0.007126 ns, u_fft/u_twiddle1/looked_up_re[26]$_DFF_P_/QN to
+                       u_fft/u_twiddle1/out_re[16]$_DFF_P_/SI; 6 of 25073 endpoints miss, by 0.02649 ns in all
+                       hold/func/TT: -0.000861 ns, u_fft/u_stage1/sample_im[5] to sample_im[7] (SI); 1 endpoint
+                       (the same in shift)
+    OPEN  ir           fail drop/VSS: 1.0797 % (at most 1), 7.56 mV at clkbuf_leaf_163_clk_regs (222.156, 54)
+    FAIL  electrical   fail pending/*: nothing fails under the pending row band_engine:electrical: remove the row
+    FAIL  clocks       fail pending/*: nothing fails under the pending row band_engine:clocks: remove the row
+
+Transition and clock-pin slew now pass at every corner, so both pending rows
+go. Setup passes at every corner (+4.4 ps at SS). Hold misses by 7.1 ps at
+FF on 6 endpoints, against -11.7 ps on 91 in the third run.
+
+The VSS drop is where it was. Its worst cells sit at the east end of a row
+segment: the row's end cap (``PHY_EDGE_ROW_196_4_Right``) is at
+x = 222.7 um, and the ten worst cells all lie within 2.4 um of it; the next
+worst group is 25 um west, near x = 196.6 um (``ir/VSS.voltage.csv`` of
+this run). Whether the M5 straps and their vias reach that row end was not
+checked. The grid was not changed in this run; a change there is a change to
+the power grid stage and a full partition run.
+
+A second round with the tree kept (7_9_eco, not in the flow)
+------------------------------------------------------------
+
+``eco_final.tcl`` takes its input, extraction, output and whether to repair
+the tree from the environment (bb61d1d; the defaults repeat 7_7_eco, so that
+stage's database stands for the script as it is now). ``7_9_eco`` repairs on
+7_7_eco's own extraction (``7_8_extract.spef``) with the tree left as
+routed: 8 slew buffers, 4 resized cells, 74 hold buffers for 146 endpoints,
+160 cells in all, estimates +5.14 ps setup and +10.01 ps hold. Its detailed
+routing (12 threads, 35 min 27 s, 33.6 GB peak) read 315, 63, 383, 119
+and 113 violations after its first passes and then stayed at 57 through
+the last pass: 39 metal spacing, 13 shorts and 5 cut spacing (34 on M2, 17
+on M1, 5 on V5, 1 on M3); 27 of them are against the VDD or VSS rails and
+11 more involve a clock net that the round did not touch
+(``reports/7_9_eco_drc.rpt``). The stage stays out of the final
+database. The next step is a scripted fix on its database: destroy the wires
+of the nets named in the report and route them again on the kept wires.

@@ -36,3 +36,8 @@ rtsa_route_full,rtsa,detailed route on the 30% placement (12 threads) and extrac
 rtsa_first_signoff,rtsa,routed top before repair: first sign-off run (stopped in drc),-93.7,-1874.0,-40.6,0,,,
 rtsa_eco,rtsa,repair round on the routed top: changed nets routed on the kept wires (12 threads) and extracted,-50.2,-458.5,-9.9,0,0,6743.3,46258
 rtsa_second_signoff,rtsa,after the repair round: second sign-off run (drc on 792 of 3960 windows: no judged marker),-50.2,-458.5,-9.9,0,0,6743.3,46258
+band_engine_last_round,band_engine,last repair round routed on the kept wires (7_7_eco) and its final database (flow reports),4.4,0.0,-7.1,,0,13362.3,95773
+band_engine_fourth_signoff,band_engine,fourth sign-off run on the final database from 7_7_eco,4.4,0.0,-7.1,,0,13362.3,95773
+band_engine_hold_round,band_engine,second round with the tree kept (7_9_eco): routing ended with 57 violations,,,,,57,,
+rtsa_replace_placement,rtsa,placement repair with the port registers anchored (5_3_repair),0.6,0.0,,,,,
+rtsa_replace_grt,rtsa,global route with the port registers anchored (6_3_grt; setup and hold on global-route parasitics),-62.8,-2166.1,-2.9,0,,6717.1,45757

@@ -37,19 +37,22 @@ hold, with 5% OCV and 30 ps setup / 5 ps hold uncertainty. The SRAM Liberty is
 typical only, so every figure on a macro path is an estimate, and the top is
 timed with the routed partition's Liberty views, so its figures across a
 partition pin are estimates too (flat timing below shows how far).
+The top's routed and signed-off rows come from its previous placement
+(`runs/rtsa_route.rst`); the top placed again with its partition port
+registers anchored (`runs/rtsa_replace.rst`) has so far reached global route.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup WNS, routed, slow corner | not negative | +0.9 ps (third sign-off run: setup passes at every corner) | `runs/band_engine_closure.rst`, 111f87f |
-| partition hold WNS, routed, fast corner | not negative | -11.7 ps, 91 endpoints (-5.5 ps at typical, -1.1 ps at slow) | third sign-off run, 111f87f |
-| partition max data transition, routed | 120 ps | 19 pins over at the slow corner, worst 151.8 ps; none at typical and fast | third sign-off run, 111f87f |
-| partition clock-pin slew, typical | 60 ps | 74.2 ps on 18 of 12,251 pins, since the full routing after the repair round gave the leaves new wires | third sign-off run, 111f87f |
-| partition port registers from the mean clock | within sign-off's skew rule | passes; 22.7 ps at the slow corner (flow report) | third sign-off run, 111f87f |
-| partition detailed routing | no violations | 0 (fresh global and detailed routing after the repair round, 1 h 48 min on 6 threads) | `runs/band_engine_closure.rst`, 111f87f |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a leaf clock buffer; project script: 0.64% VDD, 0.87% VSS | third sign-off run and `make measure-ir`, 111f87f |
-| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants and routing's rules | third sign-off run, 111f87f |
-| top setup WNS after the tree repair | not negative | -29.4 ps, hold +7.1 ps, with the partition's post-tree views (estimate) | `runs/rtsa_route.rst`, d33108b |
-| top global route overflow | none | 0, with half of M2 kept back; setup -75.4 ps and hold -15.4 ps on its wires | `runs/rtsa_route.rst`, d33108b |
+| partition setup WNS, routed, slow corner | not negative | +4.4 ps (fourth sign-off run: setup passes at every corner) | `runs/band_engine_closure.rst`, fourth sign-off run on 7_7_eco |
+| partition hold WNS, routed, fast corner | not negative | -7.1 ps, 6 endpoints (-0.9 ps at typical on 1; slow passes) | fourth sign-off run |
+| partition max data transition, routed | 120 ps | passes at every corner | fourth sign-off run |
+| partition clock-pin slew, typical | 60 ps | passes; 59.4 ps worst (flow report) | fourth sign-off run |
+| partition port registers from the mean clock | within sign-off's skew rule | passes; 21.2 ps at the slow corner (flow report) | fourth sign-off run |
+| partition detailed routing | no violations | 0 (last repair round routed on the kept wires, 40 min on 12 threads); the second round that keeps the tree (7_9_eco, not in the flow) ends with 57 | `runs/band_engine_closure.rst`, bb61d1d |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a row end; project script (third run's database): 0.64% VDD, 0.87% VSS | fourth sign-off run; `make measure-ir` at 111f87f |
+| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical and clocks (23 checks) | fourth sign-off run |
+| top setup WNS after the tree repair | not negative | placed again with the port registers anchored: +1.5 ps, hold +6.8 ps, on placement parasitics with the partition's post-tree views (estimate); previous placement -29.4 ps, hold +7.1 ps | `runs/rtsa_replace.rst`, 01e627a; `runs/rtsa_route.rst`, d33108b |
+| top global route overflow | none | 0, with half of M2 kept back; setup -62.8 ps and hold -2.9 ps on its wires (previous placement -75.4 and -15.4 ps) | `runs/rtsa_replace.rst`, 01e627a |
 | top detailed route | no violations | 0 (2 h 29 min on 12 threads, 17.8 GB) | `runs/rtsa_route.rst`, 88d5503 |
 | top setup and hold WNS, routed, before repair | not negative | setup -93.7 ps at SS (77 endpoints), hold -40.6 ps at SS and -33.5 ps at FF (first top sign-off run, partition views) | first top sign-off run, 5b70b01 |
 | top setup and hold WNS, after the repair round | not negative | setup -50.2 ps at SS (33 endpoints, TNS -458.5 ps); hold -9.9 ps at FF (15 endpoints), -2.6 ps at TT (4) | second top sign-off run, `runs/rtsa_route.rst` |
@@ -111,28 +114,29 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The top's worst setup paths run from partition outputs to top registers
-  at the far side of the die (`u_band0/psd_show` to the spectrogram's lane 0
-  capture registers through 25 repeaters, about 700 ps of wire). The capture
-  registers have to be placed at their band's port, which means placing the
-  top again.
-- Five constant-0 nets of the register block's read data cross it from a
-  tie cell through one buffer and read up to 0.87 ns of transition at
-  `u_ahb`; a tie cell at each load is not yet a move of the flow.
+- The top's worst setup paths at its second sign-off run went from partition
+  outputs to top registers at the far side of the die (`u_band0/psd_show` to
+  the spectrogram's lane 0 capture registers, about 700 ps of wire), and from
+  one distribution bank, which synthesis had merged from six, to all
+  partitions. The top is placed again: one bank per partition is kept, and
+  the registers at partition pins are anchored beside them during global
+  placement (`runs/rtsa_replace.rst`). At global route it reads -62.8 ps
+  setup on the seams' Booth products and -2.9 ps hold; its detailed routing,
+  repair round and sign-off are still to run.
+- Five constant-0 nets of the register block's read data crossed it from a
+  tie cell through one buffer (0.87 ns of transition at `u_ahb`); the flow
+  now removes the buffers behind tie cells before splitting them, in the new
+  placement.
 - The top's repair round touched 5,232 nets, and routing them on the kept
   wires took as long as the first full routing (2 h 25 min).
-- The partition's full routing after its repair round gave the clock leaves
-  new wires (one leaf went from 82 to 121 um and lost its M6 trunk): the
-  clock-pin slew is 74.2 ps at typical (60 ps), hold -11.7 ps and 19
-  transition misses. The last repair round, which sizes and buffers on the
-  final routing and routes only the nets that it changes
-  (`flow/band_engine/eco_final.tcl`, stage `7_7_eco`), is written and its
-  repair has run in a scratch folder (1,219 cells added or resized, estimates
-  +5.3 ps setup and +10.0 ps hold), but its routing has not finished: the
-  first run was stopped by the machine's memory at 20% of the router's first
-  pass (25 GB) beside the top's repair round, and the second was stopped in
-  pin access to leave the memory to the top's sign-off run. The final
-  database still comes from `7_5_route`.
+- The partition's final database comes from its last repair round on the
+  final routing (`7_7_eco`, routed clean). Its fourth sign-off run passes
+  transition and clock-pin slew and misses hold by 7.1 ps at FF on 6 scan
+  paths across split clock leaves. A second round that keeps the routed
+  tree (`7_9_eco`) repairs them on estimates, but its routing ends with 57
+  router violations, so it is not in the flow yet.
+- The partition's VSS drop is 1.08% against 1.0%, at the east end of a row
+  segment (x = 222.7 um); the grid was not changed.
 - The locked top limits give the SRAMs' powers (`power.macro_mw`), but the
   SRAMs lie inside the partition, so sign-off's power and ir checks stop at
   the top. The project's IR script stands in.
