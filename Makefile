@@ -148,6 +148,11 @@ $(BAND)/7_9_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_9_eco.odb: private STAGE_ENV = ECO_INPUT=7_7_eco.odb ECO_SPEF=7_8_extract.spef ECO_OUTPUT=7_9_eco ECO_CLOCKS=0
 $(BAND)/7_9_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND)/7_8_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
+# the nets that 7_9_eco's routing left with violations, routed again on the kept wires (run so far only with FIX_DRY=1)
+$(BAND)/7_10_fix.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_10_fix.odb: private STAGE_ENV = FIX_INPUT=7_9_eco.odb FIX_REPORT=7_9_eco_drc.rpt FIX_OUTPUT=7_10_fix
+$(BAND)/7_10_fix.odb: $(call band_sums,flow/band_engine/route_fix.tcl flow/common/eco.tcl) $(BAND)/7_9_eco.odb $(BAND_COMMON)
+	$(band_stage)
 
 # fill, final database, netlist and extracted parasitics
 $(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND_COMMON)
