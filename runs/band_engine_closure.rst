@@ -488,5 +488,14 @@ the last pass: 39 metal spacing, 13 shorts and 5 cut spacing (34 on M2, 17
 on M1, 5 on V5, 1 on M3); 27 of them are against the VDD or VSS rails and
 11 more involve a clock net that the round did not touch
 (``reports/7_9_eco_drc.rpt``). The stage stays out of the final
-database. The next step is a scripted fix on its database: destroy the wires
-of the nets named in the report and route them again on the kept wires.
+database.
+
+``flow/band_engine/route_fix.tcl`` (stage ``7_10_fix``, 47609ce) destroys the
+wires of every signal net that such a report names and routes them again on
+the kept wires. Only its dry run (``FIX_DRY=1``) has run: it found all 49
+nets that the 57 violations name, 47 signal nets and the two rails. Among
+the signal nets are the clock root (``clk_regs``, ``clknet_0_clk``, the
+delay chain ``delaynet_*``), two branches, three leaves and the persistence
+gate's clock ``u_persist/gated_clk``, 12 clock nets in all, whose wires
+the router had moved while it worked around the new cells; routing them
+again moves the partition's insertion delay, so its views would change.
