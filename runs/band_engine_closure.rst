@@ -499,3 +499,25 @@ delay chain ``delaynet_*``), two branches, three leaves and the persistence
 gate's clock ``u_persist/gated_clk``, 12 clock nets in all, whose wires
 the router had moved while it worked around the new cells; routing them
 again moves the partition's insertion delay, so its views would change.
+
+Synthesis probes on the size miss
+---------------------------------
+
+Two syntheses of the partition's RTL in scratch folders (ORFS ``synth``
+alone, as ``make`` runs it, with one setting changed each), to see whether
+mapping alone brings the synthesized count under the 78,000 cells of the
+size check (the netlist of the flow counts 83,215 cells in Yosys's
+statistics, 79,501 in sign-off's count with buffers and ties aside):
+
+====================================================  ==================  =================
+setting                                               cells (Yosys)       area (Yosys)
+====================================================  ==================  =================
+as in the flow (ABC speed script, Kogge-Stone LCU)    83,215              15,334.9 um2
+``ABC_AREA=1`` (ABC area script)                      113,878             17,730.2 um2
+default Yosys LCU (``SYNTH_OPERATIONS_ARGS``)         82,689              15,275.9 um2
+====================================================  ==================  =================
+
+Neither reaches the 1,501 cells that the check asks for: the area script
+maps to more and smaller cells, and the adder choice saves 526. Neither
+netlist was placed or signed off, and the flow's settings are unchanged.
+The miss stays on the pending list with its cause, the exact multipliers.
