@@ -29,6 +29,13 @@ The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
 message.
 
+## RTL freeze
+
+The RTL under `rtl/` is frozen at a64e11a, whose change (one distribution
+bank per partition kept through synthesis) came from the second top sign-off
+run's setup report. From that commit on, an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit message names it.
+
 ## Targets and results
 
 Figures come from the commit or run record named in the last column. Timing is
