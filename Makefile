@@ -139,8 +139,8 @@ $(BAND)/7_6_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/com
 $(BAND)/7_7_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_7_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb $(BAND)/7_6_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
-# a second round with the tree left as routed, for the hold misses that the first round's clock changes leave
-# Not yet part of route-band_engine: its routing ended with 57 router violations, so the final database still comes from 7_7_eco.
+# a second round with the tree left as routed, for the hold misses that the first round's clock changes leave;
+# its routing ended with 57 router violations, which the next stage routes again
 $(BAND)/7_8_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_7_eco.odb EXTRACT_OUTPUT=7_8_extract.spef
 $(BAND)/7_8_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb
 	$(band_stage)
@@ -148,14 +148,14 @@ $(BAND)/7_9_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_9_eco.odb: private STAGE_ENV = ECO_INPUT=7_7_eco.odb ECO_SPEF=7_8_extract.spef ECO_OUTPUT=7_9_eco ECO_CLOCKS=0
 $(BAND)/7_9_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND)/7_8_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
-# the nets that 7_9_eco's routing left with violations, routed again on the kept wires (run so far only with FIX_DRY=1)
+# the nets that 7_9_eco's routing left with violations, routed again on the kept wires
 $(BAND)/7_10_fix.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(BAND)/7_10_fix.odb: private STAGE_ENV = FIX_INPUT=7_9_eco.odb FIX_REPORT=7_9_eco_drc.rpt FIX_OUTPUT=7_10_fix
 $(BAND)/7_10_fix.odb: $(call band_sums,flow/band_engine/route_fix.tcl flow/common/eco.tcl) $(BAND)/7_9_eco.odb $(BAND_COMMON)
 	$(band_stage)
 
 # fill, final database, netlist and extracted parasitics
-$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND_COMMON)
+$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_10_fix.odb $(BAND_COMMON)
 	@mkdir -p $(BAND)/final
 	$(band_stage)
 $(BAND)/final/6_final.spef $(BAND)/final/6_final.def $(BAND)/final/6_final.v: $(BAND)/final/6_final.odb ;

@@ -521,3 +521,53 @@ Neither reaches the 1,501 cells that the check asks for: the area script
 maps to more and smaller cells, and the adder choice saves 526. Neither
 netlist was placed or signed off, and the flow's settings are unchanged.
 The miss stays on the pending list with its cause, the exact multipliers.
+
+Route fix of the second round (7_10_fix) and fifth sign-off run
+---------------------------------------------------------------
+
+``make build/band_engine/7_10_fix.odb`` (``route_fix.tcl``, 12 threads,
+with 7_7_eco, 7_8_extract and 7_9_eco kept as built) destroyed the wires of
+the 47 signal nets that 7_9_eco's 57 violations name, kept the two rails,
+and routed them again on the kept wires. The router read 113 violations
+after its first pass, 5 after the second and third, and 0 after the fourth:
+33 min 51 s, 28.8 GB peak, 446,114 um of wire, 0 antenna violations
+(``logs/7_10_fix.log``). ``final.tcl`` now reads ``7_10_fix.odb``, and the
+final database, GDS and the three timing views were built again from it
+(one session a corner).
+
+The flow's corner reports on that final database (``reports/6_final_*.txt``,
+extracted parasitics)::
+
+    cells 95928 (hold buffers 4987, 2.72% of cell area), cell area 13373.8 um2
+    slow     setup WNS   5.1 ps; hold WNS 14.3 ps; slew and cap violations 0
+    fast     setup WNS 151.4 ps; hold WNS  8.0 ps
+    typical  setup WNS 111.0 ps; hold WNS 14.2 ps
+    clock arrival (slow) mean 404.0 ps, spread 55.5 ps, worst clock-pin slew 68.5 ps
+
+``signoff run signoff/band_engine.toml -j 8 --record`` on it (about
+30 minutes, beside the top's global route stage): ``SIGNOFF FAIL``, 25
+checks pass. Timing now passes at every corner and in both modes::
+
+    setup  SS +5.141 ps   TT +111.0 ps   FF +151.4 ps
+    hold   SS +14.32 ps   TT +14.23 ps   FF +7.983 ps
+    FAIL  slack   fail pending/*: nothing fails under the pending row band_engine:slack: remove the row
+    OPEN  size    79501 cells (at most 78000), buffers and ties aside
+    OPEN  ir      drop/VSS: 1.0796 % (at most 1), 7.56 mV at clkbuf_leaf_163_clk_regs (222.156, 54)
+
+The slack row is removed from the pending list; the check failed only for
+the stale row. Size and the VSS drop are open as before.
+
+.. image:: img/band_engine_7_10_fix.png
+
+The VSS drop, read from the grid of ``7_7_eco.odb`` (the grid is the same in
+every routed database): the core grid's M5 pair at x = 222.72 um (VSS) and
+222.91 um (VDD) is cut between y = 16 and 60.5 um, where it would cross the
+2 um halo of the persistence bank to its east (``u_persist/g_bank[0]``,
+fakeram_256x64 from x = 224.8 um; the macro grid's own M5 pairs start at
+x = 225.0 um).
+The rows beside that macro therefore end 5.4 um past the last M5 VSS strap,
+at x = 217.32 um, and the drop along the row at y = 54 um rises from
+2.2 mV at x = 217 um to 7.56 mV at the row end (``ir/VSS.voltage.csv`` of
+this run). The same holds wherever a macro's halo cuts a core strap beside a
+row end. A strap at each such row end is a change to the power grid stage,
+and with it a full run of the partition; it was not made.

@@ -41,3 +41,5 @@ band_engine_fourth_signoff,band_engine,fourth sign-off run on the final database
 band_engine_hold_round,band_engine,second round with the tree kept (7_9_eco): routing ended with 57 violations,,,,,57,,
 rtsa_replace_placement,rtsa,placement repair with the port registers anchored (5_3_repair),0.6,0.0,,,,,
 rtsa_replace_grt,rtsa,global route with the port registers anchored (6_3_grt; setup and hold on global-route parasitics),-62.8,-2166.1,-2.9,0,,6717.1,45757
+band_engine_route_fix,band_engine,route fix of the second round (7_10_fix) and its final database (flow reports),5.1,0.0,8.0,,0,13373.8,95928
+band_engine_fifth_signoff,band_engine,fifth sign-off run on the final database from 7_10_fix,5.1,0.0,8.0,,0,13373.8,95928

@@ -14,11 +14,12 @@ on an L-shaped top outline.
 
 The design is not signed off. Both levels have been built from synthesis to a
 routed database with no router violations, GDS and a `signoff run`. The
-partition has had a repair round on its routed database and was routed again
-in full after it; its third sign-off run passes setup, drc, lvs and
-equivalence and misses hold by 11.7 ps, the transition limit on 19 pins, the
-clock-pin slew (74.2 ps against 60 ps) and its VSS drop (1.08% against 1.0%).
-The top has had its repair round on the routed database, which routed clean;
+partition has had two repair rounds on its routed database; its fifth
+sign-off run passes timing at every corner (setup +5.1 ps at SS, hold
++8.0 ps at FF), transition, clock-pin slew, drc, lvs and equivalence, and
+misses only its synthesized size (79,501 cells against 78,000) and its VSS
+drop (1.08% against 1.0%). The top as first placed had its repair round on
+the routed database, which routed clean;
 its second sign-off run misses setup by 50.2 ps (33 endpoints, from partition
 outputs to top registers across the die), hold by 9.9 ps (15 endpoints) and
 the transition limit on 41 pins, and passes drc (on the 792 windows that it
@@ -50,14 +51,14 @@ registers anchored (`runs/rtsa_replace.rst`) has so far reached global route.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup WNS, routed, slow corner | not negative | +4.4 ps (fourth sign-off run: setup passes at every corner) | `runs/band_engine_closure.rst`, fourth sign-off run on 7_7_eco |
-| partition hold WNS, routed, fast corner | not negative | -7.1 ps, 6 endpoints (-0.9 ps at typical on 1; slow passes) | fourth sign-off run |
-| partition max data transition, routed | 120 ps | passes at every corner | fourth sign-off run |
-| partition clock-pin slew, typical | 60 ps | passes; 59.4 ps worst (flow report) | fourth sign-off run |
-| partition port registers from the mean clock | within sign-off's skew rule | passes; 21.2 ps at the slow corner (flow report) | fourth sign-off run |
-| partition detailed routing | no violations | 0 (last repair round routed on the kept wires, 40 min on 12 threads); the second round that keeps the tree (7_9_eco, not in the flow) ends with 57 | `runs/band_engine_closure.rst`, bb61d1d |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a row end; project script (third run's database): 0.64% VDD, 0.87% VSS | fourth sign-off run; `make measure-ir` at 111f87f |
-| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical and clocks (23 checks) | fourth sign-off run |
+| partition setup WNS, routed, slow corner | not negative | +5.1 ps (fifth sign-off run: setup passes at every corner) | `runs/band_engine_closure.rst`, fifth sign-off run on the final database from 7_10_fix |
+| partition hold WNS, routed, fast corner | not negative | +8.0 ps (+14.2 ps at TT, +14.3 ps at SS) | fifth sign-off run |
+| partition max data transition, routed | 120 ps | passes at every corner | fifth sign-off run |
+| partition clock-pin slew, typical | 60 ps | passes; 59.4 ps worst | fifth sign-off run |
+| partition port registers from the mean clock | within sign-off's skew rule | passes; 21.1 ps at the slow corner | fifth sign-off run |
+| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 57 violations) with the nets they name routed again (7_10_fix, 34 min on 12 threads) | `runs/band_engine_closure.rst` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a row end beside a macro halo that cuts the M5 strap; project script (third run's database): 0.64% VDD, 0.87% VSS | fifth sign-off run; `make measure-ir` at 111f87f |
+| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, clocks and slack (25 checks) | fifth sign-off run |
 | top setup WNS after the tree repair | not negative | placed again with the port registers anchored: +1.5 ps, hold +6.8 ps, on placement parasitics with the partition's post-tree views (estimate); previous placement -29.4 ps, hold +7.1 ps | `runs/rtsa_replace.rst`, 01e627a; `runs/rtsa_route.rst`, d33108b |
 | top global route overflow | none | 0, with half of M2 kept back; setup -62.8 ps and hold -2.9 ps on its wires (previous placement -75.4 and -15.4 ps) | `runs/rtsa_replace.rst`, 01e627a |
 | top detailed route | no violations | 0 (2 h 29 min on 12 threads, 17.8 GB) | `runs/rtsa_route.rst`, 88d5503 |
@@ -136,14 +137,14 @@ The main ones are:
   placement.
 - The top's repair round touched 5,232 nets, and routing them on the kept
   wires took as long as the first full routing (2 h 25 min).
-- The partition's final database comes from its last repair round on the
-  final routing (`7_7_eco`, routed clean). Its fourth sign-off run passes
-  transition and clock-pin slew and misses hold by 7.1 ps at FF on 6 scan
-  paths across split clock leaves. A second round that keeps the routed
-  tree (`7_9_eco`) repairs them on estimates, but its routing ends with 57
-  router violations, so it is not in the flow yet.
+- The partition's final database comes from its second repair round
+  (`7_9_eco`, which keeps the routed tree) and the route fix of the nets
+  that its routing left with 57 violations (`7_10_fix`, routed clean). Its
+  fifth sign-off run passes timing at every corner.
 - The partition's VSS drop is 1.08% against 1.0%, at the east end of a row
-  segment (x = 222.7 um); the grid was not changed.
+  segment (x = 222.7 um), where the 2 um halo of a persistence bank cuts the
+  core grid's M5 pair, leaving the rows 5.4 um past the last VSS strap; the
+  grid was not changed, since that is a full partition run.
 - The locked top limits give the SRAMs' powers (`power.macro_mw`), but the
   SRAMs lie inside the partition, so sign-off's power and ir checks stop at
   the top. The project's IR script stands in.
