@@ -26,10 +26,6 @@ the transition limit on 41 pins, and passes drc (on the 792 windows that it
 draws), routing, rtl, lvs, clocks, equivalence and crossings. `make signoff` has not been run in one piece. See the open items
 and `signoff/pending`.
 
-The RTL is frozen at f34bfeb. From that commit on, an RTL change needs a reason
-from a report, a review finding or a failing test, written in its commit
-message.
-
 ## RTL freeze
 
 The RTL under `rtl/` is frozen at a64e11a, whose change (one distribution
