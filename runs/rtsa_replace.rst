@@ -111,14 +111,88 @@ the weight square and the control square lie in the top region.
 
 .. image:: img/rtsa_replaced_grt_density.png
 
+Repair on the global routes (6_3_grt)
+-------------------------------------
+
+The seam units' product paths that fail on the global routes pass on
+placement estimates. A probe on 6_3_grt's database (scripts of 01e627a)
+timed the clock at both: with the clock wires estimated on M5 as in the
+tree stages, the 6,585 register latencies at the slow corner read 870.1 to
+919.8 ps (mean 895.1); on the global routes 891.5 to 937.8 ps (mean 915.7).
+Each register moves by 3 to 32 ps and the spread stays at 46 ps, so the
+tree's balance holds on the routes, and most of the 65 ps that
+``g_seam[4]``'s ``real_turn`` to ``product_sum[17]`` loses is in its data
+wires. Those paths start with little margin: their two registers hang from
+different first-level branches, so about 640 ps of tree is not shared, and
+the 5% early and late derates on it cost about 60 ps that the common-path
+credit (37 ps, at ``clkbuf_0_clk_regs``) does not return.
+
+``flow/rtsa/global_route.tcl`` now runs the repair round of the routed top
+on the global routes' parasitics, before detailed routing. Five runs of the
+stage on 6_2_repair's database (8 threads) decided its steps:
+
+=====================================================  ==========================================================
+run                                                    result on global-route parasitics (slow setup, fast hold)
+=====================================================  ==========================================================
+setup and hold repair only                             setup +0.4 ps, hold +9.9 ps (445 hold buffers); 64 pins
+                                                       over 120 ps, 3,378 data pins above 90 ps (61 on the
+                                                       estimates), tree level-6 nets driving leaf buffers at
+                                                       198 ps (nine leaves over 115 um on one BUFx12),
+                                                       clock-pin slew 71.5 ps at typical
++ clock root moved beside the port, clock net repair   stopped: the root's output wire grew instead, the tree
+  (``repair_clock_nets`` as in the routed repair)      repair's split put a BUFx24 on the port's net 90 um
+  and data slew repair                                 away, and ``repair_clock_nets`` then failed on that
+                                                       port-driven net (STA-2200)
++ same, with a placement estimate before               setup -5.3 ps, hold +6.1 ps (873 hold buffers); 42 pins
+  ``repair_design`` (EST-0104 otherwise)               over 120 ps, among them split buffers' inputs at 205 ps
+                                                       and the clk port's net
++ a repeater halfway on every net with an input over   stopped: with the routes' parasitics each insertion
+  100 ps, inserted on the routes' parasitics           routed the dirty nets again, about a minute each
+final: repeater on the clk port's net instead of       setup -2.3 ps (TNS -5.1 ps), hold +6.7 ps (fast),
+moving the root; nets chosen on the routes and the     14 pins over 120 ps (worst 147.3 ps on a seam wire
+repeaters inserted on placement estimates; setup       buffer), clock-pin slew 58.3 ps at typical
+repaired again after hold with the hold buffers kept
+=====================================================  ==========================================================
+
+The final stage, in order: a BUFx12 repeater halfway between the clk port
+and the partitions' root buffer 90 um away; the clock net repair (99 leaf
+buffers and 27 tree buffers sized up, 13 nets split); a repeater on each of
+57 nets with an input over 100 ps (after it no pin is over 120 ps);
+``repair_design`` (402 buffers on 243 nets, 49 resized); setup repair (141
+endpoints from -98.9 ps to +0.08 ps: 255 resized, 214 of them to a faster
+Vt, 17 buffers in, 29 out); hold repair (535 endpoints from -22.5 ps, 651
+buffers, +10.0 ps); setup again; legalization and incremental global
+routing. The flow's tree report on it (``report_tree.tcl``, which now times
+a globally routed stage on its routes)::
+
+    top cells 46870 (buffers and inverters 25220, SLVT 2.2%), cell area 6862.0 um2
+    setup WNS -2.3 ps, TNS -5.1 ps (slow); hold WNS 6.7 ps (fast), 19.8 ps (slow)
+    slew violations 14; data pins above 90 ps 130, worst 147.3 ps
+    clk slow: 6585 registers, insertion delay mean 897.8 ps, min 850.4, max 932.7, skew 82.3 ps
+    clk: 326 port registers, farthest 37.7 ps (slow), 25.5 ps (fast) from the mean
+    clock-pin slew at typical: worst 58.3 ps
+    partition clock pins: 418.9 to 454.8 ps (slow)
+    global route overflow 0; cell density worst tile 84.9%, none over 100%
+
+The clock repair and the repeaters widen the register spread from 46 to
+82 ps at the slow corner, and the farthest port register moves from 22.0 to
+37.7 ps from the mean; sign-off's rule for ASAP7 reads "5% or 30" ps of the
+mean (47.2 ps is 5% of the period); which of the two applies at the top was
+not checked here. The three failing setup paths are the seam product paths
+of ``g_seam[4]`` and ``g_seam[0]`` (-2.3 to -0.9 ps), left to the repair
+round on the routed top.
+
+.. image:: img/rtsa_grt_repaired_density.png
+
 Not yet done
 ------------
 
-- Detailed routing of this placement started at the end of this record
-  (``make build/rtsa/6_4_route.odb``, 12 threads); its result, the repair
-  round on it (with the partition's routed views), fill, GDS and the top's
-  third sign-off run are still to come. Every routed and signed-off top
-  figure in the README comes from the previous placement.
+- Detailed routing of this global route started at the end of this record
+  (``flow/rtsa/detail_route.tcl`` on 12 threads, as ``make`` runs it); its
+  result, the repair round on it (with the partition's routed views, now
+  from 7_10_fix), fill, GDS and the top's third sign-off run are still to
+  come. Every routed and signed-off top figure in the README comes from the
+  previous placement.
 - The scan chains, the own floorplan check and CI's placement of the top ran
   on these scripts (``make check-rtsa`` on ``build/rtsa2``: pass, 6,678
   flops); the scan shift simulation and flat timing were not run on this

@@ -43,3 +43,4 @@ rtsa_replace_placement,rtsa,placement repair with the port registers anchored (5
 rtsa_replace_grt,rtsa,global route with the port registers anchored (6_3_grt; setup and hold on global-route parasitics),-62.8,-2166.1,-2.9,0,,6717.1,45757
 band_engine_route_fix,band_engine,route fix of the second round (7_10_fix) and its final database (flow reports),5.1,0.0,8.0,,0,13373.8,95928
 band_engine_fifth_signoff,band_engine,fifth sign-off run on the final database from 7_10_fix,5.1,0.0,8.0,,0,13373.8,95928
+rtsa_grt_repaired,rtsa,repair round on the global routes (6_3_grt; setup and hold on global-route parasitics),-2.3,-5.1,6.7,0,,6862.0,46870

@@ -38,9 +38,23 @@ if {$routed} {
   read_extracted $build/reports/$stage.spef $corners
   set parasitics "extracted"
 } else {
+  # A globally routed stage is timed on its routes, as its stage script
+  # repairs it; a placed one on placement estimates.
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getGuides]]} {
+      set guided 1
+      break
+    }
+  }
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+  if {$guided} {
+    estimate_parasitics -global_routing
+    set parasitics "global route"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  }
 }
 say "== $stage ($parasitics parasitics, corners [join $corners {, }])"
 

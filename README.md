@@ -56,7 +56,7 @@ registers anchored (`runs/rtsa_replace.rst`) has so far reached global route.
 | partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a row end beside a macro halo that cuts the M5 strap; project script (third run's database): 0.64% VDD, 0.87% VSS | fifth sign-off run; `make measure-ir` at 111f87f |
 | partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, clocks and slack (25 checks) | fifth sign-off run |
 | top setup WNS after the tree repair | not negative | placed again with the port registers anchored: +1.5 ps, hold +6.8 ps, on placement parasitics with the partition's post-tree views (estimate); previous placement -29.4 ps, hold +7.1 ps | `runs/rtsa_replace.rst`, 01e627a; `runs/rtsa_route.rst`, d33108b |
-| top global route overflow | none | 0, with half of M2 kept back; setup -62.8 ps and hold -2.9 ps on its wires (previous placement -75.4 and -15.4 ps) | `runs/rtsa_replace.rst`, 01e627a |
+| top global route overflow | none | 0, with half of M2 kept back; on its wires setup -62.8 ps and hold -2.9 ps before the repair round that now runs there, setup -2.3 ps (TNS -5.1 ps) and hold +6.7 ps after it, 14 pins over 120 ps (previous placement -75.4 and -15.4 ps, no repair there) | `runs/rtsa_replace.rst`, repair on the global routes |
 | top detailed route | no violations | 0 (2 h 29 min on 12 threads, 17.8 GB) | `runs/rtsa_route.rst`, 88d5503 |
 | top setup and hold WNS, routed, before repair | not negative | setup -93.7 ps at SS (77 endpoints), hold -40.6 ps at SS and -33.5 ps at FF (first top sign-off run, partition views) | first top sign-off run, 5b70b01 |
 | top setup and hold WNS, after the repair round | not negative | setup -50.2 ps at SS (33 endpoints, TNS -458.5 ps); hold -9.9 ps at FF (15 endpoints), -2.6 ps at TT (4) | second top sign-off run, `runs/rtsa_route.rst` |
@@ -124,9 +124,12 @@ The main ones are:
   one distribution bank, which synthesis had merged from six, to all
   partitions. The top is placed again: one bank per partition is kept, and
   the registers at partition pins are anchored beside them during global
-  placement (`runs/rtsa_replace.rst`). At global route it reads -62.8 ps
-  setup on the seams' Booth products and -2.9 ps hold; its detailed routing,
-  repair round and sign-off are still to run.
+  placement (`runs/rtsa_replace.rst`). At global route it read -62.8 ps
+  setup on the seams' Booth products and -2.9 ps hold; the global route
+  stage now runs the repair round on its routes (clock root and clock nets,
+  repeaters on long nets, slew, setup, hold) and reads -2.3 ps and +6.7 ps.
+  Its detailed routing, the repair round on the routed top and sign-off are
+  still to run.
 - Five constant-0 nets of the register block's read data crossed it from a
   tie cell through one buffer (0.87 ns of transition at `u_ahb`); the flow
   now removes the buffers behind tie cells before splitting them, in the new
