@@ -571,3 +571,11 @@ at x = 217.32 um, and the drop along the row at y = 54 um rises from
 this run). The same holds wherever a macro's halo cuts a core strap beside a
 row end. A strap at each such row end is a change to the power grid stage,
 and with it a full run of the partition; it was not made.
+
+A probe of that stage alone (``pdn.tcl`` with the macro grid's halo set to
+0 instead of the 2 um placement halo, run on ``2_4_tapcells.odb`` in a
+scratch folder) keeps the core pair at x = 222.72 um over the whole core
+height (y = 1.06 to 72.92 um), next to the macro grid's first pair at
+x = 225.04 um, with the same 220 PDN-0110 warnings (M4 to M5 vias that
+do not fit) as the flow's grid. No placement, routing, DRC or IR analysis
+ran on that grid.
