@@ -184,15 +184,52 @@ round on the routed top.
 
 .. image:: img/rtsa_grt_repaired_density.png
 
+Detailed routing (6_4_route)
+----------------------------
+
+``flow/rtsa/detail_route.tcl`` on the repaired global route (12 threads, as
+``make`` runs it): violations by pass 9,404, 1,078, 566, 17, 8, 8, 3, 3, 3,
+3, 0; 1 h 59 min, 19.1 GB peak; 543,652 um of wire and 417,598 vias. The
+previous placement took 2 h 29 min to the same end.
+
+The flow's tree report on it (``report_tree.tcl``, the kit's extraction
+rules, the partition's tree views)::
+
+    top cells 46870 (buffers and inverters 25220, SLVT 2.2%), cell area 6862.0 um2
+    setup WNS -21.5 ps, TNS -56.0 ps (slow); hold WNS -16.7 ps (fast), -15.1 ps (slow)
+    hold endpoints under 10 ps of slack at fast: 622
+    slew violations 4; data pins above 90 ps 172, worst 123.9 ps
+    clk slow: 6585 registers, insertion delay mean 826.4 ps, min 742.6, max 878.1, skew 135.4 ps
+    clk: 326 port registers, farthest 83.7 ps (slow), 51.5 ps (fast) from the mean
+    clock-pin slew at typical: worst 37.1 ps
+    partition clock pins: 342.0 to 371.9 ps (slow)
+    router markers 0
+
+On the extracted wires the clock arrives 71 ps earlier on average than on
+the global routes and its spread grows from 82 to 135 ps: the estimate of
+the clock wires, not the data wires, is now what moves most between the
+stages. The worst setup paths are ``g_seam[4]``'s difference and product
+paths (-21.5 to -7.0 ps) and two input paths (``pers_tready`` -11.3 ps,
+``sgram_credit`` -3.8 ps); the worst hold paths are scan paths and the
+seam registers' inputs from ``u_band0``'s bin ports (-16.2 ps). The farthest
+port register, ``u_spectrogram/sgram_data[73]``, is 83.7 ps from the mean
+at the slow corner, beyond either figure of sign-off's window (47.2 or
+30 ps); the repair round on the routed top does not balance the tree, so
+this is a likely miss of sign-off's clocks check.
+
+.. image:: img/rtsa_replaced_routed.png
+
+The picture is the routed DEF with M7 to M9 and their cuts hidden
+(``LAYOUT_HIDE="M7 M8 M9 V6 V7 V8"``).
+
 Not yet done
 ------------
 
-- Detailed routing of this global route started at the end of this record
-  (``flow/rtsa/detail_route.tcl`` on 12 threads, as ``make`` runs it); its
-  result, the repair round on it (with the partition's routed views, now
-  from 7_10_fix), fill, GDS and the top's third sign-off run are still to
-  come. Every routed and signed-off top figure in the README comes from the
+- The repair round on the routed top (``6_4_extract``, ``6_4_eco``, with the
+  partition's routed views from 7_10_fix), fill, GDS and the top's third
+  sign-off run. Every signed-off top figure in the README comes from the
   previous placement.
+- A balance of the clock tree on extracted wires for the port registers.
 - The scan chains, the own floorplan check and CI's placement of the top ran
   on these scripts (``make check-rtsa`` on ``build/rtsa2``: pass, 6,678
   flops); the scan shift simulation and flat timing were not run on this

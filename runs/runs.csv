@@ -44,3 +44,4 @@ rtsa_replace_grt,rtsa,global route with the port registers anchored (6_3_grt; se
 band_engine_route_fix,band_engine,route fix of the second round (7_10_fix) and its final database (flow reports),5.1,0.0,8.0,,0,13373.8,95928
 band_engine_fifth_signoff,band_engine,fifth sign-off run on the final database from 7_10_fix,5.1,0.0,8.0,,0,13373.8,95928
 rtsa_grt_repaired,rtsa,repair round on the global routes (6_3_grt; setup and hold on global-route parasitics),-2.3,-5.1,6.7,0,,6862.0,46870
+rtsa_replace_routed,rtsa,detailed routing of the repaired global route (6_4_route; extracted parasitics with the tree views),-21.5,-56.0,-16.7,0,0,6862.0,46870

@@ -43,7 +43,7 @@ timed with the routed partition's Liberty views, so its figures across a
 partition pin are estimates too (flat timing below shows how far).
 The top's routed and signed-off rows come from its previous placement
 (`runs/rtsa_route.rst`); the top placed again with its partition port
-registers anchored (`runs/rtsa_replace.rst`) has so far reached global route.
+registers anchored (`runs/rtsa_replace.rst`) has so far reached detailed routing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -128,7 +128,9 @@ The main ones are:
   setup on the seams' Booth products and -2.9 ps hold; the global route
   stage now runs the repair round on its routes (clock root and clock nets,
   repeaters on long nets, slew, setup, hold) and reads -2.3 ps and +6.7 ps.
-  Its detailed routing, the repair round on the routed top and sign-off are
+  It routes clean in 1 h 59 min; on the extracted wires it reads -21.5 ps
+  setup, -16.7 ps hold and a clock spread of 135 ps, with a port register
+  83.7 ps from the mean. The repair round on the routed top and sign-off are
   still to run.
 - Five constant-0 nets of the register block's read data crossed it from a
   tie cell through one buffer (0.87 ns of transition at `u_ahb`); the flow
