@@ -35,6 +35,16 @@ set before [net_snapshot]
 set masters [master_snapshot]
 global_route -start_incremental
 
+# port register balance
+# The leaves of port registers that the extraction shows early get buffers in
+# front of their drivers (port_balance.tcl); the clock net repair below then
+# sees the new nets.
+source flow/rtsa/port_balance.tcl
+balance_port_registers clk BUFx4_ASAP7_75t_L 30.0 15.0 30.0 20.0 {
+  estimate_parasitics -placement
+  read_extracted $spef {slow fast}
+}
+
 # clock leaf and tree slew
 # Sign-off holds the register clock-pin slew to 60 ps at the typical corner, so the leaves aim at 52 ps at the slow one. The tree's buffer inputs, loaded by the sized-up leaves, are held to 80 ps.
 repair_clock_nets 52.0 leaves
