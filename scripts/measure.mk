@@ -11,13 +11,15 @@ MEASURE_TOP_DB ?= build/rtsa/final/6_final.odb
 MEASURE_BAND_SPEF ?=
 MEASURE_TOP_SPEF ?=
 MEASURE_BAND_VIEWS ?= build/band_engine/views
+MEASURE_BAND_SIGNOFF ?= build/signoff/band_engine/report.json
 MEASURE_BAND_OUT ?= build/band_engine/measure
 MEASURE_TOP_OUT ?= build/rtsa/measure
 
 measure_band_env = MEASURE_DB=$(MEASURE_BAND_DB) MEASURE_OUT=$(MEASURE_BAND_OUT) MEASURE_SPEF=$(MEASURE_BAND_SPEF) \
   MEASURE_SDC=constraints/band_engine_func.sdc
 measure_top_env = MEASURE_DB=$(MEASURE_TOP_DB) MEASURE_OUT=$(MEASURE_TOP_OUT) MEASURE_SPEF=$(MEASURE_TOP_SPEF) \
-  MEASURE_SDC=constraints/rtsa_func.sdc MEASURE_BAND_LIB=$(MEASURE_BAND_VIEWS)/band_engine_slow.lib
+  MEASURE_SDC=constraints/rtsa_func.sdc MEASURE_BAND_LIB=$(MEASURE_BAND_VIEWS)/band_engine_slow.lib \
+  MEASURE_BAND_SIGNOFF=$(MEASURE_BAND_SIGNOFF)
 
 # Run one script on the partition and then on the top, which reads the
 # partition's result file, and fail if either run fails.

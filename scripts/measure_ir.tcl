@@ -20,6 +20,71 @@ set supply 0.63
 
 open_result $check $output ir.txt
 require_files $check $database $sdc
+
+# spread partition loads
+# The solver puts an instance's whole current on one node tied to the middle of
+# each of its pin shapes, so a partition would draw each of its 14 straps at one
+# point. Each partition is drawn instead by small loads on its M6 straps, one
+# every 5.4 um (the pitch of its own M5 straps). They are added to a copy of the
+# database before timing reads it, because timing does not take new masters.
+set load_pitch [setting MEASURE_LOAD_PITCH 5.4]
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $database
+set copy_block [[$copy getChip] getBlock]
+set copy_dbu [$copy_block getDbUnitsPerMicron]
+set loads [dict create]
+foreach inst [$copy_block getInsts] {
+  if {[[$inst getMaster] getName] ne "band_engine"} {
+    continue
+  }
+  if {![dict size $loads]} {
+    set library [lindex [$copy getLibs] 0]
+    set m6 [[$copy getTech] findLayer M6]
+    set half [expr {round(0.06 * $copy_dbu)}]
+    foreach net {VDD VSS} {
+      set load_master($net) [odb::dbMaster_create $library partition_load_$net]
+      $load_master($net) setWidth [expr {2 * $half}]
+      $load_master($net) setHeight [expr {2 * $half}]
+      $load_master($net) setType CORE
+      set mterm [odb::dbMTerm_create $load_master($net) $net INOUT [expr {$net eq "VDD" ? "POWER" : "GROUND"}]]
+      odb::dbBox_create [odb::dbMPin_create $mterm] $m6 0 0 [expr {2 * $half}] [expr {2 * $half}]
+      $load_master($net) setFrozen
+    }
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    cannot_run $check "[$inst getName] has orientation $orient"
+  }
+  foreach net {VDD VSS} {
+    set count 0
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set y [expr {$orient eq "R0" ? [$box yMin] + $y : [$box yMax] - $y}]
+        for {set x [expr {[$shape xMin] + $load_pitch * $copy_dbu / 2}]} {$x < [$shape xMax]} {set x [expr {$x + $load_pitch * $copy_dbu}]} {
+          set load [odb::dbInst_create $copy_block $load_master($net) [$inst getName]_load_${net}_$count]
+          $load setLocation [expr {[$box xMin] + round($x) - $half}] [expr {$y - $half}]
+          $load setPlacementStatus FIRM
+          [$load findITerm $net] connect [$copy_block findNet $net]
+          dict lappend loads [$inst getName] [$load getName]
+          incr count
+        }
+      }
+    }
+  }
+}
+if {[dict size $loads]} {
+  say [format "%d partitions drawn by %d loads per rail on M6, one every %.1f um" [dict size $loads] \
+    [expr {[llength [lindex [dict values $loads] 0]] / 2}] $load_pitch]
+  set database $output/spread_loads.odb
+  odb::write_db $copy $database
+}
+odb::dbDatabase_destroy $copy
+
 puts "== read $database"
 read_db $database
 set block [ord::get_db_block]
@@ -78,8 +143,20 @@ set total_w [lindex [sta::design_power $scene] 3]
 set liberty_w 0.0
 set fixed_w 0.0
 set band_w ""
-if {[llength $partitions]} {
+set band_signoff [setting MEASURE_BAND_SIGNOFF]
+if {[llength $partitions] && $band_signoff ne ""} {
+  require_files $check $band_signoff
+  set source [open $band_signoff]
+  set text [read $source]
+  close $source
+  if {![regexp {"power_mw":\s*\{\s*"value":\s*([0-9.eE+-]+)} $text -> band_mw]} {
+    cannot_run $check "no power_mw figure in $band_signoff"
+  }
+  set band_w [expr {$band_mw / 1000.0}]
+  say [format "partition power %.2f mW from its sign-off run" $band_mw]
+} elseif {[llength $partitions]} {
   set band_w [result_figure $check $band_result {^power total ([0-9.eE+-]+) W}]
+  say [format "partition power %.2f mW from its own activity estimate" [expr {1000 * $band_w}]]
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -97,7 +174,15 @@ foreach inst [$block getInsts] {
   set own_w [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
   set liberty_w [expr {$liberty_w + $own_w}]
   set fixed_w [expr {$fixed_w + $power_w}]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_w - $own_w}]
+  if {$name eq "band_engine"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {-$own_w}]
+    set share [expr {2 * $power_w / [llength [dict get $loads [$inst getName]]]}]
+    foreach load [dict get $loads [$inst getName]] {
+      set_pdnsim_inst_power -inst $load -power $share
+    }
+  } else {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_w - $own_w}]
+  }
 }
 set cell_w [expr {$total_w - $liberty_w}]
 set power_w [expr {$cell_w + $fixed_w}]
@@ -213,7 +298,7 @@ foreach net {VDD VSS} {
   while {[gets $source line] >= 0} {
     lassign [split $line ,] instance terminal layer x y volts
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    set kind [expr {[dict exists $partition_names $instance] ? "partitions" : "cells"}]
+    set kind [expr {[dict exists $partition_names $instance] || [regexp {_load_V(DD|SS)_[0-9]+$} $instance] ? "partitions" : "cells"}]
     if {$drop > [dict get $worst $kind]} {
       dict set worst $kind $drop
       dict set worst_name $kind "$instance/$terminal ($x, $y)"
