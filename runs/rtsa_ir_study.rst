@@ -59,12 +59,16 @@ mesh only              flow                    2/3            114.6 mW,  0.37%  
                                                               spread
 routed top, 5b70b01    flow                    2/3            114.6 mW,  0.36%         0.39%
                                                               spread     (cells 0.46%) (cells 0.60%)
+mesh only              M7 every 10.8 um        5/6            114.6 mW,  0.67%         0.72%
+                                                              spread
 =====================  ======================  =============  =========  ============  ============
 
 With the partition's sign-off drops (0.93% and 1.08%, fifth run) the sums are
 1.39% (VDD) and 1.68% (VSS) against 3%. The flow's grid needs no change, and
 ``flow/rtsa/pdn.tcl`` is left as it is, because any edit to it restarts the
-top from its power grid stage.
+top from its power grid stage. An M7 pitch of 10.8 um would keep five sixths
+of the M7 tracks and still read under 0.8% at the partition pins; the top's
+own cells were not run on that grid.
 
 Not checked
 -----------
