@@ -8,6 +8,19 @@ puts "== open $build/6_5_fill.odb"
 read_db $build/6_5_fill.odb
 file mkdir $build/final
 
+# Rename each cell that shares a net's name (the scan enable tree's buffers
+# do), since a written netlist cannot hold both and the SPEF writer gives the
+# net's nodes the cell's index, which drops their coupling.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+puts "== $renamed cells renamed that shared a net's name"
+
 # The GDS is streamed from the DEF, beside the database.
 write_def $build/final/6_final.def
 set physical_only {}
