@@ -25,7 +25,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Keep only units above 5,000 gate equivalents as modules. Smaller modules
+# (multipliers, adders, delay lines) are flattened into their parents, so ABC
+# can take up the inverters at their ports and the constants on their inputs.
+# Each large unit still gets its own ABC run and its own critical path.
+export SYNTH_MINIMUM_KEEP_SIZE = 5000
 
 # The twiddle tables are constant ROMs of up to 8,192 bits, which map to logic.
 export SYNTH_MEMORY_MAX_BITS = 16384

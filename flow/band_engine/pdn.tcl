@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro supply pins run on M4 across macros only 6 to 17 um wide, so the core's M5 straps at 5.4 um crossed each macro once to three times, and the routed partition dropped 2.45% at the 32 x 46 register file. The macro grid adds its own M5 pairs every 1.08 um over each macro, tied to its M4 pins and to the core's M6 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The macro grid takes no halo. With the placement halo of 2 um it cut the
+# core's M5 pair beside the persistence bank for 44 um of its height, and the
+# rows there ended 5.4 um past the last VSS strap (1.08% drop).
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
