@@ -579,3 +579,85 @@ height (y = 1.06 to 72.92 um), next to the macro grid's first pair at
 x = 225.04 um, with the same 220 PDN-0110 warnings (M4 to M5 vias that
 do not fit) as the flow's grid. No placement, routing, DRC or IR analysis
 ran on that grid.
+
+Synthesis with the small modules flattened
+------------------------------------------
+
+The flow kept every module of the partition as its own module
+(``SYNTH_MINIMUM_KEEP_SIZE = 0``), and slang gives every instance its own
+module, so each multiplier, adder and delay line was mapped by its own ABC
+run. Two costs came from that:
+
+- Every flip-flop maps to ``DFFHQNx1``, whose output is inverted, and the
+  inverter behind it could not be taken into logic on the far side of a
+  module port. Of the 13,104 inverters, 1,861 ran from a flip-flop straight
+  to a module output and 597 from a module input into logic.
+- Constants on module inputs stayed unused: the zero top bit of every low
+  slice operand in the twiddle multipliers, the tied carry inputs of
+  ``band_add``, and the factor sum and difference adders, which each slice
+  of a twiddle multiplier repeats.
+
+With a keep size of 5,000 gate equivalents, Yosys keeps the large units
+(the three twiddle multipliers, the three correction multipliers, the power
+unit, the FFT and its first two stages, the window, and the table, ROM and
+bank wrappers) and flattens the rest into them. The three twiddle multipliers
+drop from 39,546 to 31,019 cells. The RTL is unchanged.
+
+Each setting was one ORFS synthesis of the partition on one thread, with the
+rest of ``config.mk`` as committed. Cells are counted as the size check
+counts them (buffers and tie cells aside, inverters counted), and slack is
+the flow's 1_synth report at ideal clocks:
+
+=================================  ======  =========  =======  ==========  =========
+setting                            cells   inverters  buffers  flip-flops  setup WNS
+=================================  ======  =========  =======  ==========  =========
+every module kept (before)         79,501  13,104     3,665    12,251      +128.4 ps
+``SYNTH_ARGS = -noabc -booth``     79,640  13,080     3,853    12,257      +92.7 ps
+keep size 3,000                    72,173  9,850      3,350    12,127      +128.6 ps
+keep size 5,000 (now in the flow)  68,277  8,551      3,453    11,850      +110.2 ps
+keep size 12,000                   67,438  8,395      3,498    11,848      +53.7 ps
+flat (``SYNTH_HIERARCHICAL = 0``)  64,917  8,118      3,242    11,845      +25.5 ps
+=================================  ======  =========  =======  ==========  =========
+
+Booth encoding changes only the power unit's squares, because the twiddle
+and correction multipliers are written out as carry-save trees, and it made
+the count and the slack worse. With fewer modules kept, ABC maps whole units
+at once and trades the paths that it sees as short, so the flat netlist's
+worst path runs from a persistence bank's read data into the forwarding
+loop, where ABC does not see the macro's output delay::
+
+      25.5  19  u_persist.g_bank[0].u_bank.u_memory/rd_out[1] -> u_persist.count_word[12]$_DFF_P_/D
+
+At 5,000 the worst path is the squarer path as before, 18 ps shorter on
+slack, and 21 endpoints are within 150 ps of failing (16 before)::
+
+     110.2  22  u_stitch.stitched_im[1]$_DFF_P_/QN -> u_power/cross_product[0][39]$_DFF_P_/D
+
+The 401 flip-flops fewer are constant or repeated bits of the twiddle
+multipliers' carry-save rows, and the copies of the factor registers that
+each slice keeps (``factor``), which now merge as the cosine copy already
+did. Their fanout is left to the placement repair.
+
+``signoff run signoff/band_engine.toml --only size`` on the new netlist::
+
+    pass cells: 68277 cells (at most 78000), buffers and ties aside; 52000 planned
+    figures: synth_cells=71742 logic_cells=68277 registers=11850
+
+The ``band_engine:size`` row stays on the pending list until the partition
+built from this netlist has its own sign-off run. ``--only gatesim``
+passed all eight bench runs on the synthesized netlist from three random
+starts and from all ones. Its final netlist part could not run, because this
+netlist has not been placed or routed. With the synthesized database copied
+to the final database's place in a scratch build, ``--only rtl`` proved the
+netlist equal to the RTL with no random runs (9 min 28 s, 2 threads)::
+
+    pass outputs: 170 of 170 outputs proved equal to the RTL
+    pass registers: 11954 of 11954 registers' next states proved equal to the RTL
+    pass clocks: 11914 of 11914 registers' clocks and edges proved equal to the RTL
+    pass resets: 11914 of 11914 registers' resets and sets proved equal to the RTL
+    pass macros: 782 of 782 macro inputs proved equal to the RTL
+
+``--early`` on the synthesized netlist passed lock, sdc, constrained and
+exceptions. Not run: placement and everything after it, the equiv check
+(which needs a final netlist), and the top with the new partition. The
+routed figures above come from the netlist before this change.
