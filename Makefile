@@ -7,11 +7,16 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-OPENROAD = openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit
+OPENROAD = $(STAGE_LOCK) openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit
 STAGE_THREADS = $(THREADS)
 
 # Detailed routing runs on more threads, pinned so that its results repeat.
 ROUTE_THREADS ?= 12
+# A detailed route of the partition takes up to 33 GB and one of the top up
+# to 23 GB, so the stages that route in detail hold one lock between them:
+# under make -j the two levels then route one at a time.
+ROUTE_LOCK = flock $(CURDIR)/build/route.lock
+STAGE_LOCK =
 
 FORCE:
 
@@ -114,6 +119,7 @@ $(BAND)/reports/7_1_congestion.png: $(call band_sums,flow/band_engine/congestion
 	BAND_BUILD=$(BAND) $(OPENROAD) flow/band_engine/congestion_map.tcl 2>&1 | tee $(BAND)/logs/7_1_congestion.log | sed -n '/^==/p'
 	python3 flow/band_engine/congestion_image.py $(BAND)/reports/7_1_congestion.csv $@
 $(BAND)/7_2_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_2_route.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(BAND)/7_2_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAND)/7_1_grt.odb $(BAND_COMMON)
 	$(band_stage)
 
@@ -128,6 +134,7 @@ $(BAND)/7_4_grt.odb: private STAGE_ENV = GRT_INPUT=7_3_eco.odb GRT_OUTPUT=7_4_gr
 $(BAND)/7_4_grt.odb: $(call band_sums,flow/band_engine/global_route.tcl) $(BAND)/7_3_eco.odb $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
 $(BAND)/7_5_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_5_route.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(BAND)/7_5_route.odb: private STAGE_ENV = ROUTE_INPUT=7_4_grt.odb ROUTE_OUTPUT=7_5_route
 $(BAND)/7_5_route.odb: $(call band_sums,flow/band_engine/detail_route.tcl) $(BAND)/7_4_grt.odb $(BAND_COMMON)
 	$(band_stage)
@@ -137,6 +144,7 @@ $(BAND)/7_6_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_5_route.odb EXTRAC
 $(BAND)/7_6_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb
 	$(band_stage)
 $(BAND)/7_7_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_7_eco.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(BAND)/7_7_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_5_route.odb $(BAND)/7_6_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
 # a second round with the tree left as routed, for the hold misses that the first round's clock changes leave;
@@ -145,11 +153,13 @@ $(BAND)/7_8_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_7_eco.odb EXTRACT_
 $(BAND)/7_8_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb
 	$(band_stage)
 $(BAND)/7_9_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_9_eco.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(BAND)/7_9_eco.odb: private STAGE_ENV = ECO_INPUT=7_7_eco.odb ECO_SPEF=7_8_extract.spef ECO_OUTPUT=7_9_eco ECO_CLOCKS=0
 $(BAND)/7_9_eco.odb: $(call band_sums,flow/band_engine/eco_final.tcl flow/common/eco.tcl) $(BAND)/7_7_eco.odb $(BAND)/7_8_extract.spef $(BAND_CORNERS) $(BAND_COMMON)
 	$(band_stage)
 # the nets that 7_9_eco's routing left with violations, routed again on the kept wires
 $(BAND)/7_10_fix.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_10_fix.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(BAND)/7_10_fix.odb: private STAGE_ENV = FIX_INPUT=7_9_eco.odb FIX_REPORT=7_9_eco_drc.rpt FIX_OUTPUT=7_10_fix
 $(BAND)/7_10_fix.odb: $(call band_sums,flow/band_engine/route_fix.tcl flow/common/eco.tcl) $(BAND)/7_9_eco.odb $(BAND_COMMON)
 	$(band_stage)

@@ -26,12 +26,12 @@ run_step() {
     return 1
 }
 
-# Build both levels to GDS; the top needs the routed partition's views
-run_step route_band_engine make route-band_engine views-band_engine THREADS="$threads"
-band_built=$?
-if [ "$band_built" -eq 0 ]; then
-    run_step route_rtsa make route-rtsa THREADS="$threads"
-fi
+# Build both levels to GDS in one make with two jobs: the top is placed with
+# the placed partition's views, takes its trees and routing with those of the
+# partition's repaired tree, and waits for the routed partition's views only
+# in its repair round on the routed top. The stages that route in detail
+# take turns on one lock (Makefile, ROUTE_LOCK).
+run_step route_both make -j2 route-band_engine views-band_engine route-rtsa THREADS="$threads"
 
 # Sign-off at every level, whatever the verdict
 for level in band_engine rtsa; do

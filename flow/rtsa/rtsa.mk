@@ -102,11 +102,13 @@ $(RTSA)/6_2_repair.odb: $(call rtsa_sums,flow/rtsa/clock_repair.tcl) $(RTSA)/6_1
 $(RTSA)/6_3_grt.odb: $(call rtsa_sums,flow/rtsa/global_route.tcl) $(RTSA)/6_2_repair.odb $(RTSA_TREE_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_4_route.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(RTSA)/6_4_route.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(RTSA)/6_4_route.odb: $(call rtsa_sums,flow/rtsa/detail_route.tcl) $(RTSA)/6_3_grt.odb $(RTSA_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_4_extract.spef: $(call rtsa_sums,flow/rtsa/extract.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb
 	$(rtsa_stage)
 $(RTSA)/6_4_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(RTSA)/6_4_eco.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(RTSA)/6_4_eco.odb: $(call rtsa_sums,flow/rtsa/eco.tcl flow/rtsa/port_balance.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb $(RTSA)/6_4_extract.spef $(RTSA_ROUTED_COMMON)
 	$(rtsa_stage)
 $(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_eco.odb $(RTSA_COMMON)
