@@ -222,14 +222,49 @@ this is a likely miss of sign-off's clocks check.
 The picture is the routed DEF with M7 to M9 and their cuts hidden
 (``LAYOUT_HIDE="M7 M8 M9 V6 V7 V8"``).
 
+Port register balance and repair round on the routed top (6_4_eco)
+-----------------------------------------------------------------
+
+The repair round on the routed top ran on 6_4_route with the routed
+partition's views (from 7_10_fix) and the port register balance of
+``flow/rtsa/port_balance.tcl`` (7130f4a), on 12 threads. Figures from its
+log, at the slow corner on the extracted wires unless named::
+
+    before repair: setup -21.46 ps, TNS -37.77 ps; hold -34.49 ps; 4 slew misses
+    port registers: 421
+    balance pass 0: -83.7 to +27.4 ps of the mean -> 30 buffers in front of 20 leaf drivers
+    balance pass 1: 1 buffer
+    after balance:  -29.4 to +26.2 ps of the mean (31 buffers; sign-off window 47.2 ps)
+    clock repair:   1 leaf and 1 tree buffer sized
+    repair_design:  126 buffers on 113 nets, 6 data nets buffered
+    repair_timing:  setup 40 cells resized, 1 buffer (estimated +6.7 ps)
+                    hold 1,609 buffers for 893 endpoints (estimated +10.0 ps)
+    placement:      46,833 cells locked, largest move 41.4 um
+    routing:        1,803 changed nets' wires destroyed, 1,773 new nets
+    detailed route: about 3,400 violations after the first pass (about 60 min);
+                    1,252 at 70% of the second pass
+
+The run was cut off there, when its machine was shut down, and its database
+was lost with the build folder. Its routing, extraction and sign-off were
+not reached. The hold repair's 1,609 buffers are more than the 445 of the
+repair on the global routes: hold read -34.5 ps before this round where
+6_4_route's report read -16.7 ps on the same wires. This round times the
+partitions with their routed views and the report with those of the
+repaired tree; that the views make the difference is likely, and was not
+checked.
+
+The final stage now renames each cell that has the name of a net (the scan
+enable tree's buffers do) before it writes DEF, netlist and SPEF: on 6_4_route's
+extraction, the SPEF writer gave such nets' nodes the cell's index, and
+reading it back warned ``STA-1652 pin scan_en_tree_0_62264:22 not found``
+and dropped those nodes' coupling.
+
 Not yet done
 ------------
 
-- The repair round on the routed top (``6_4_extract``, ``6_4_eco``, with the
-  partition's routed views from 7_10_fix), fill, GDS and the top's third
-  sign-off run. Every signed-off top figure in the README comes from the
-  previous placement.
-- A balance of the clock tree on extracted wires for the port registers.
+- The repair round on the routed top to its end, fill, GDS and the top's
+  third sign-off run. Every signed-off top figure in the README comes from
+  the previous placement.
 - The scan chains, the own floorplan check and CI's placement of the top ran
   on these scripts (``make check-rtsa`` on ``build/rtsa2``: pass, 6,678
   flops); the scan shift simulation and flat timing were not run on this
