@@ -45,3 +45,10 @@ band_engine_route_fix,band_engine,route fix of the second round (7_10_fix) and i
 band_engine_fifth_signoff,band_engine,fifth sign-off run on the final database from 7_10_fix,5.1,0.0,8.0,,0,13373.8,95928
 rtsa_grt_repaired,rtsa,repair round on the global routes (6_3_grt; setup and hold on global-route parasitics),-2.3,-5.1,6.7,0,,6862.0,46870
 rtsa_replace_routed,rtsa,detailed routing of the repaired global route (6_4_route; extracted parasitics with the tree views),-21.5,-56.0,-16.7,0,0,6862.0,46870
+rebuild,band_engine,synthesis with the small modules flattened (keep size 5000),110.2,0.0,-12.0,,,14107.8,71742
+rebuild,band_engine,placement with repair (5_4_place),-0.0,-0.0,13.6,,,15450.1,75356
+rebuild,band_engine,tree and repair (6_2_repair),5.2,0.0,10.0,,,,
+rebuild,band_engine,global route (7_1_grt),-44.5,-812.8,-9.3,0,,,
+rebuild,band_engine,detailed route (7_2_route) and its extraction before the first repair round,-12.1,-25.6,-4.9,0,0,,
+rebuild,band_engine,route fix of the second repair round (7_10_fix): final database,,,,0,0,,
+rebuild_band_signoff,band_engine,sign-off run on the final database from 7_10_fix (clock-pin slew 68.5 ps at TT on 5 pins),8.5,0.0,8.7,,0,11898.0,82811

@@ -1,0 +1,108 @@
+Both levels built again, with the partition's small modules flattened
+=======================================================================
+
+The build folder was lost with the machine that held it, so both levels
+were built again from an empty ``build/`` with the committed flow: the
+partition with the synthesis keep size of 5,000 gate equivalents and the
+macro power grid without a halo (64613b5, ``runs/band_engine_closure.rst``),
+the top with the port register balance in its repair round on the routed top
+(7130f4a) and the final stage's renaming of cells that share a net's name
+(cb6a415). The stage scripts are those of 84582ac; 613f5c1 added only the
+lock that lets one detailed route run at a time, which changes no result.
+
+The stages ran as ``make`` targets of the two levels side by side (the
+partition through ``route-band_engine views-band_engine``; the top through
+``place-rtsa``, ``grt-rtsa``, ``6_4_extract.spef`` and ``final/6_final.gds``
+once the partition's views were written), at ``THREADS=8`` and
+``ROUTE_THREADS=12``, on a 15-core machine with 47 GB. This is not a run of
+``make signoff``, whose script now makes the same targets with ``make -j2``.
+
+Partition
+---------
+
+Times are the database's write time on 22 December (UTC); the chain
+started at 12:39.
+
+=================  =====  ==============================================================
+stage              done   result
+=================  =====  ==============================================================
+1_synth            12:42  71,742 cells (68,277 as sign-off counts them), 11,850 flops;
+                          setup +110.2 ps at ideal clocks
+5_3_repair         12:47  repair_design 2,488 buffers, 1,001 cells resized;
+                          setup -84.6 ps to +0.15 ps
+5_4_place          12:47  75,356 cells, utilization 56.9%, SLVT 0.9%
+6_1_cts            12:48  12 macro clock pins on the register tree
+6_2_repair         12:50  setup +5.2 ps, hold +10.0 ps (3,825 hold buffers)
+7_1_grt            12:56  no overflow; setup -44.5 ps, hold -9.3 ps on global routes
+7_2_route          13:15  0 violations (16 min 36 s, peak 25.7 GB)
+7_3_eco            13:20  on the extraction: setup -12.1 ps, hold -4.9 ps before,
+                          +5.1 ps and +10.0 ps after (estimates)
+7_5_route          14:18  0 violations (15 min 55 s, peak 25.8 GB); it waited
+                          43 min for the top's detailed route
+7_7_eco            14:41  setup -14.3 ps, hold -8.2 ps before; 141 buffers, 374 hold
+                          buffers; routing ended with 1,305 violations, unchanged
+                          from the 4th to the 64th pass (peak 30.2 GB)
+7_9_eco            15:22  setup -26.4 ps, hold -12.7 ps before (on 7_7's extraction,
+                          with its violations in it); 18 buffers, 157 hold buffers;
+                          routing ended with 146 violations after two DRT-1231 stops
+7_10_fix           15:35  the 77 signal nets that the 146 violations name, clock
+                          root and trunk nets among them, routed again: 0 violations
+final, GDS, views  15:39
+=================  =====  ==============================================================
+
+The first and second attempts of 7_9_eco's routing each stopped in the
+third pass on ``DRT-1231`` (a scan flip-flop's SE pin without an access
+point: ``u_fft/u_twiddle3/...product[21]``, then ``...first_rows[0][11]``);
+the stage destroyed that flop's wires and routed again each time
+(``route_repaired`` in ``flow/common/eco.tcl``, at most four attempts). The
+third attempt's routing cleared 7_7's 1,305 violations but for 146.
+
+Partition sign-off run
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/band_engine.toml -j 6 --record`` on the final database
+from 7_10_fix, 15:39 to 16:00 (1,243 s)::
+
+    FAIL  size         2 of 3 items passed, 34 s
+            fail pending/*: nothing fails under the pending row band_engine:size: remove the row
+    FAIL  clocks       8 of 10 items passed, 655 s
+            fail slew/func/TT: 68.517 ps (at most 60), u_fft/u_twiddle2/g_slice[1].g_term[2].u_multiply.first_rows[1][14]$_DFF_P_/CLK; 5 of 11850 pins over
+            fail slew/shift/TT: 68.517 ps (at most 60), u_fft/u_twiddle2/g_slice[1].g_term[2].u_multiply.first_rows[1][14]$_DFF_P_/CLK; 5 of 11850 pins over
+    FAIL  ir           2 of 3 items passed, 1022 s
+            fail pending/*: nothing fails under the pending row band_engine:ir: remove the row
+    PASS  drc          3 of 3 items passed, 1102 s
+            note: the deck ran on 61 of the die's 304 windows; --seed draws others
+    figures: bench_spectrum_cycles=256 synth_cells=71742 die_area_um2=28108 core_area_um2=27132 cell_area_um2=11898
+             wire_length_um=4.129e+05 power_mw=110.13 period_ns=0.943 setup_slack_ns=0.008522 hold_slack_ns=0.008685
+             timed_endpoints=48904 exceptions=2 excepted_endpoints=0
+    SIGNOFF FAIL band_engine (not signed off): 25 passed; failed: size, ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items of the report::
+
+    size   cells: 68277 cells (at most 78000), buffers and ties aside; 52000 planned
+    ir     drop/VDD: 0.65386 % (at most 1), 4.58 mV at u_fft/u_stage3.u_delay.g_narrow_memory.u_line.u_memory (137.77, 37.152)
+    ir     drop/VSS: 0.75571 % (at most 1), 5.29 mV at u_window/u_table/wire2748 (109.944, 40.5)
+    slack  setup/func/SS: 0.008522 ns, u_stitch.stitched_re[19]$_DFF_P_/QN to u_power/high_square[0][17]$_DFF_P_/D
+    slack  hold/func/FF: 0.008685 ns, u_fft/u_twiddle1/partial_im[62]$_DFF_P_/QN to u_fft/u_twiddle1/out_im[21]$_DFF_P_/D
+    slack  hold/func/TT: 0.012029 ns; hold/func/SS: 0.011973 ns
+    clocks port_skew/func/SS/clk: 0.024034 ns (at most 0.04715); 0 of 342 port registers over
+
+So the synthesis change took the partition's size under the limit
+(68,277 against 78,000) and the macro grid without a halo took the VSS drop
+from 1.08% to 0.76%: the rows ``band_engine:size`` and ``band_engine:ir``
+are off the pending list. Every other check passes except the clock-pin
+slew. The five pins over 60 ps are all on ``clknet_split_16``, which the
+first repair round on the routed partition (7_7_eco) split off
+``clknet_split_1`` on estimated wires: a BUFx24 at (124.8, 51.2) um that
+drives eight registers within 20 um and the stage-3 delay line's read and
+write clock pins at (134.7, 44.1) um. The flow's own typical report on the
+final database (``report_corner.tcl``, extracted parasitics) reads the same
+68.5 ps. A probe that swapped every leaf driver over 55 ps to its SLVT twin
+(same outline, no routing) moved the worst pin to 67.1 ps only, so the slew
+comes from the routed wire and not from the driver; the probe's script was
+not kept. The fix is a split or a new route of that net in a further stage
+on the routed partition; it was not run in this session.
+
+.. image:: img/band_engine_final.png
+
+The picture is the final DEF of the partition (``scripts/layout_image.py``).
