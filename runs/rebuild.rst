@@ -106,3 +106,42 @@ on the routed partition; it was not run in this session.
 .. image:: img/band_engine_final.png
 
 The picture is the final DEF of the partition (``scripts/layout_image.py``).
+
+Top
+---
+
+The top's chain waited for the partition's placed views (12:48), and for
+the views of its repaired tree (12:56) before its tree stage.
+
+=================  =====  ==============================================================
+stage              done   result
+=================  =====  ==============================================================
+1_synth to 5_4     12:58  35,121 cells (6,678 flops, all scan), SLVT 1.7%; setup -0.7 ps,
+                          hold +13.8 ps at ideal clocks; whole design 487,257 cells as
+                          placed (6 x 75,356 + 35,121)
+6_2_repair         13:03  setup +0.4 ps, hold +8.0 ps on placement parasitics with the
+                          tree views (5,620 hold buffers)
+6_3_grt            13:14  no overflow; repair on the global routes: setup -37.6 to
+                          -2.1 ps (TNS -2.5 ps), hold -8.8 to +6.3 ps; densest 5 um tile
+                          87.0%
+6_4_route          14:00  0 violations (43 min 10 s on 12 threads, peak 19.5 GB)
+=================  =====  ==============================================================
+
+Repair round on the routed top (6_4_eco), with the routed partition's views
+from this build, from 15:39 on 12 threads::
+
+    before repair: setup -12.36 ps, TNS -14.04 ps; hold -29.14 ps
+    port registers: 420
+    port balance pass 0: -67.5 to +25.4 ps of the mean (slow) -> 16 buffers
+    port balance pass 1: -29.6 to +24.8 ps, no buffer (sign-off window 47.15 ps)
+    clock repair: no leaf over 52 ps, no tree net over 80 ps
+    repair_design: 98 buffers on 87 nets, 7 cells resized; 2 data nets over 95 ps buffered
+    repair_timing: setup 1 buffer, 11 cells resized; hold 1,188 buffers for 871 endpoints
+    placement: 47,510 unchanged cells locked
+    routing: wires of 1,325 changed nets destroyed, 1,305 new nets
+
+Its detailed routing read 3,275 violations after the first pass (about 25
+minutes) and 340 after the second, and then stopped in the third on
+``DRT-1231`` at ``u_readout/buffer[1][413]$_DFFE_PP_/SE``, a scan flop's SE
+pin that the round had not touched. The stage destroyed that flop's wires
+and routed again from the start (16:36), as the partition's rounds did.
