@@ -164,8 +164,18 @@ $(BAND)/7_10_fix.odb: private STAGE_ENV = FIX_INPUT=7_9_eco.odb FIX_REPORT=7_9_e
 $(BAND)/7_10_fix.odb: $(call band_sums,flow/band_engine/route_fix.tcl flow/common/eco.tcl) $(BAND)/7_9_eco.odb $(BAND_COMMON)
 	$(band_stage)
 
+# the clock leaves over the typical corner's target after the route fix, sized up or split and routed on the kept wires
+$(BAND)/7_11_extract.spef: private STAGE_ENV = EXTRACT_INPUT=7_10_fix.odb EXTRACT_OUTPUT=7_11_extract.spef
+$(BAND)/7_11_extract.spef: $(call band_sums,flow/band_engine/extract.tcl flow/common/eco.tcl) $(BAND)/7_10_fix.odb
+	$(band_stage)
+$(BAND)/7_11_clock.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(BAND)/7_11_clock.odb: private STAGE_LOCK = $(ROUTE_LOCK)
+$(BAND)/7_11_clock.odb: private STAGE_ENV = CLOCK_INPUT=7_10_fix.odb CLOCK_SPEF=7_11_extract.spef CLOCK_OUTPUT=7_11_clock
+$(BAND)/7_11_clock.odb: $(call band_sums,flow/band_engine/clock_fix.tcl flow/common/eco.tcl) $(BAND)/7_10_fix.odb $(BAND)/7_11_extract.spef $(BAND_COMMON)
+	$(band_stage)
+
 # fill, final database, netlist and extracted parasitics
-$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_10_fix.odb $(BAND_COMMON)
+$(BAND)/final/6_final.odb: $(call band_sums,flow/band_engine/final.tcl flow/common/eco.tcl) $(BAND)/7_11_clock.odb $(BAND_COMMON)
 	@mkdir -p $(BAND)/final
 	$(band_stage)
 $(BAND)/final/6_final.spef $(BAND)/final/6_final.def $(BAND)/final/6_final.v: $(BAND)/final/6_final.odb ;

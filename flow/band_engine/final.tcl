@@ -4,9 +4,9 @@ source flow/common/stage.tcl
 source flow/common/eco.tcl
 set build $::env(BAND_BUILD)
 
-# The routed database after both repair rounds and the route fix of the second.
-puts "== open $build/7_10_fix.odb"
-read_db $build/7_10_fix.odb
+# The routed database after both repair rounds, the route fix of the second and the clock leaf repair.
+puts "== open $build/7_11_clock.odb"
+read_db $build/7_11_clock.odb
 read_corner_libraries slow
 
 # Rename each cell that shares a net's name, as the repair round's split clock buffers do, since a written netlist cannot hold both.
