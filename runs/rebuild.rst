@@ -91,7 +91,7 @@ So the synthesis change took the partition's size under the limit
 (68,277 against 78,000) and the macro grid without a halo took the VSS drop
 from 1.08% to 0.76%: the rows ``band_engine:size`` and ``band_engine:ir``
 are off the pending list. Every other check passes except the clock-pin
-slew. The five pins over 60 ps are all on ``clknet_split_16``, which the
+slew. The worst of the five pins over 60 ps is on ``clknet_split_16``, which the
 first repair round on the routed partition (7_7_eco) split off
 ``clknet_split_1`` on estimated wires: a BUFx24 at (124.8, 51.2) um that
 drives eight registers within 20 um and the stage-3 delay line's read and
@@ -102,6 +102,32 @@ final database (``report_corner.tcl``, extracted parasitics) reads the same
 comes from the routed wire and not from the driver; the probe's script was
 not kept. The fix is a split or a new route of that net in a further stage
 on the routed partition; it was not run in this session.
+
+Clock leaf repair stage (7_11_clock), dry run only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/band_engine/clock_fix.tcl`` (01096f3) now sits between 7_10_fix and
+the final stage, with its own extraction (7_11_extract.spef): it times the
+typical corner, sizes up or splits each clock leaf over 55 ps with
+``repair_clock_nets``, legalizes only the new and resized buffers and routes
+the changed nets on the kept wires. ``make`` therefore builds the partition's
+final database from it, and the final database signed off above is the one
+before it. It ran only with ``CLOCK_DRY=1`` (no legalization, no routing, no
+database), on the final database with sign-off's typical extraction in a
+scratch folder::
+
+    == worst clock leaves before: {clknet_split_16 68.517189} {clknet_split_15 62.194103} {clknet_split_17 49.886433} ...
+    == 2 leaves over 55 ps at the typical corner
+    == clknet_split_15 at 62.2 ps split: 5 sinks moved to clkbuf_split_20 at (106.5, 48.6)
+    == clknet_split_16 at 68.5 ps split: 5 sinks moved to clkbuf_split_21 at (121.0, 46.7)
+    == worst clock leaves after (estimates on the changed nets): {clknet_split_16 68.482765} {clknet_split_21 56.769581} ...
+
+The figure after it keeps the extraction of the split leaf's former sinks
+and overstates it, as in the repair rounds; only routing and sign-off will
+tell. Sign-off counted five register pins over 60 ps, the worst on
+``clknet_split_16``; whether any of them lie on ``clknet_split_15`` was not
+checked. The partition's views change with the stage, so
+the top's repair round on the routed top runs again after it.
 
 .. image:: img/band_engine_final.png
 
@@ -145,3 +171,74 @@ minutes) and 340 after the second, and then stopped in the third on
 ``DRT-1231`` at ``u_readout/buffer[1][413]$_DFFE_PP_/SE``, a scan flop's SE
 pin that the round had not touched. The stage destroyed that flop's wires
 and routed again from the start (16:36), as the partition's rounds did.
+
+The second attempt's routing passed the third pass and ended with 316
+violations that the last passes did not change (Metal Spacing 217, of them
+137 on M2 and 66 on M1; Short 66; eolKeepOut 24; cut spacing 4). The stage
+writes its database whatever the count, as the partition's rounds do; the
+top has no route fix stage like the partition's 7_10_fix, so fill, the final
+database and GDS (17:26) carry them.
+
+Top sign-off run (third), partial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rtsa.toml -j 10 --record`` on that final database,
+started at 17:26 and still in its drc and levels checks when these records
+were written. The checks that had reported::
+
+    PASS  lock, size, structure, equiv, design, bench, crossings, placement, coverage,
+          parasitics, corners, gatesim, grid, constrained, exceptions, sdc, macros
+    OPEN  electrical   11 of 13 items passed, 168 s
+            fail slew/func/SS: 1 pins over; worst wire2528/A 0.1219 ns (at most 0.12)
+            fail slew/shift/SS: 1 pins over; worst wire2528/A 0.1219 ns (at most 0.12)
+    OPEN  slack        29 of 30 items passed, 191 s
+            fail setup/func/SS: -0.009051 ns (at least 0), g_seam[4].u_seam/real_turn$_DFF_P_/QN
+                 to g_seam[4].u_seam/product_carry[17]$_DFF_P_/D; 1 of 14681 endpoints miss
+    PASS  clocks       16 of 16 items passed, 575 s
+    OPEN  power        0 of 1 items passed, 601 s
+            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed, 601 s (same error)
+    PASS  rtl          7 of 7 items passed, 1198 s
+    PASS  lvs          7 of 7 items passed, 1266 s
+    PASS  mutants      2 of 2 items passed, 1606 s
+    PASS  routing      5 of 5 items passed, 1657 s
+
+Hold passes at every corner in both modes, and so do the clock checks (port
+registers within the skew rule at every corner, clock-pin slew at TT). The
+one setup miss is launched late: ``g_seam[4].u_seam/real_turn`` sits behind
+five ``clock_balance`` buffers of the tree stage (arrival 909.5 ps at SS
+against 791.7 ps at the capture flop), and the path crosses the seam's Booth
+product in 22 cells. Against the second sign-off run on the first placement
+(setup -50.2 ps on 33 endpoints, hold -9.9 ps on 15, 41 pins over the
+transition limit), the anchored placement, the repair on the global routes
+and the port balance leave one setup endpoint (-9.1 ps) and one pin at
+121.9 ps.
+
+.. image:: img/rtsa_rebuilt.png
+
+The picture is the top's final DEF with M7 to M9 and their cuts hidden
+(``LAYOUT_HIDE="M7 M8 M9 V6 V7 V8"``); the partitions show as their
+abstracts.
+
+The project's own checks on both final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure THREADS=2``, beside the top's sign-off run::
+
+    slvt PASS: band_engine SLVT 1.4% of 82811 own cells (limit 35.0%)
+    slvt PASS: rtsa SLVT 2.1% of 48832 own cells, partition 1.4%, flat 1.5% (limit 35.0%)
+    clock PASS: clock tree built, insertion 249.3 ps, skew 74.4 ps        (partition)
+    clock PASS: clock tree built, insertion 690.3 ps, skew 340.8 ps       (top)
+    ir PASS: band_engine VDD 0.49%, VSS 0.51% of 0.63 V (limit 1.0%)
+    ir PASS: rtsa VDD 0.66%, VSS 0.68% of 0.63 V (limit 2.0%), VDD with partition 1.15%, VSS with partition 1.19%
+    timing_band_slow: band alone, setup 8.5 ps, hold 12.0 ps, propagated clocks
+    timing_top_slow: top alone, setup -9.1 ps, hold 13.7 ps, propagated clocks
+
+The IR figures are estimates (typical-only SRAM views, each partition's
+sign-off power of 110.1 mW spread along its M6 straps, M8 and M9 at the
+script's resistances). The top's skew of 340.8 ps is over its own
+registers, whose tree is balanced to the partitions' clock pins and not to
+each other. ``make scan-shift-band_engine`` and ``make
+four-state-band_engine`` passed on the partition's final netlist and RTL
+(``SCAN SHIFT PASS``: four chains of 2,961 to 2,963 flops; ``FOUR STATE
+PASS``).

@@ -52,3 +52,8 @@ rebuild,band_engine,global route (7_1_grt),-44.5,-812.8,-9.3,0,,,
 rebuild,band_engine,detailed route (7_2_route) and its extraction before the first repair round,-12.1,-25.6,-4.9,0,0,,
 rebuild,band_engine,route fix of the second repair round (7_10_fix): final database,,,,0,0,,
 rebuild_band_signoff,band_engine,sign-off run on the final database from 7_10_fix (clock-pin slew 68.5 ps at TT on 5 pins),8.5,0.0,8.7,,0,11898.0,82811
+rebuild,rtsa,placement with repair (5_4_place) on the new partition's placed views,-0.7,-1.2,13.8,,,5662.7,35121
+rebuild,rtsa,repair on the global routes (6_3_grt; global-route parasitics),-2.1,-2.5,6.3,0,,,
+rebuild,rtsa,detailed route (6_4_route) and its extraction before the repair round on the routed top,-12.4,-14.0,-29.1,0,0,,
+rebuild,rtsa,repair round on the routed top with the port balance (6_4_eco): routing ended with violations,,,,0,316,,
+rebuild_top_signoff,rtsa,third top sign-off run on the final database (partial: drc and levels not reported at the time of writing),-9.1,-9.1,,,316,,

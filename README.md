@@ -10,21 +10,22 @@ spectrogram lines and persistence counts out, and holds the AHB-Lite registers
 that load the tables. The partition is hardened once and placed once per band
 on an L-shaped top outline.
 
-![rtsa placed, six bands](runs/img/rtsa_placed.png)
+![rtsa routed, six bands](runs/img/rtsa_rebuilt.png)
 
-The design is not signed off. Both levels have been built from synthesis to a
-routed database with no router violations, GDS and a `signoff run`. The
-partition has had two repair rounds on its routed database; its fifth
-sign-off run passes timing at every corner (setup +5.1 ps at SS, hold
-+8.0 ps at FF), transition, clock-pin slew, drc, lvs and equivalence, and
-misses only its synthesized size (79,501 cells against 78,000) and its VSS
-drop (1.08% against 1.0%). The top as first placed had its repair round on
-the routed database, which routed clean;
-its second sign-off run misses setup by 50.2 ps (33 endpoints, from partition
-outputs to top registers across the die), hold by 9.9 ps (15 endpoints) and
-the transition limit on 41 pins, and passes drc (on the 792 windows that it
-draws), routing, rtl, lvs, clocks, equivalence and crossings. `make signoff` has not been run in one piece. See the open items
-and `signoff/pending`.
+The design is not signed off. Both levels were built again from an empty
+build folder with the partition's small modules flattened in synthesis
+(`runs/rebuild.rst`). The partition's sign-off run on that build passes
+size (68,277 cells against 78,000), timing at every corner (setup +8.5 ps at
+SS, hold +8.7 ps at FF), IR drop (VDD 0.65%, VSS 0.76%), transition, drc,
+lvs and equivalence, and misses only the clock-pin slew at the typical
+corner (68.5 ps against 60 ps, on five pins); a clock leaf repair
+stage for it (`7_11_clock`) is in the flow and was run only dry. The top was
+placed, given its trees, routed and repaired on that partition; its third
+sign-off run misses setup by 9.1 ps on one endpoint and the transition limit
+on one pin (121.9 ps), passes hold, clocks, lvs, rtl and equivalence, and
+passes routing, and had not reported drc when these records were written;
+its repair round's routing left 316 router violations. `make signoff` has not been run in one
+piece. See the open items and `signoff/pending`.
 
 ## RTL freeze
 
@@ -41,34 +42,36 @@ hold, with 5% OCV and 30 ps setup / 5 ps hold uncertainty. The SRAM Liberty is
 typical only, so every figure on a macro path is an estimate, and the top is
 timed with the routed partition's Liberty views, so its figures across a
 partition pin are estimates too (flat timing below shows how far).
-The top's routed and signed-off rows come from its previous placement
-(`runs/rtsa_route.rst`); the top placed again with its partition port
-registers anchored (`runs/rtsa_replace.rst`) has so far reached detailed routing.
+The partition's rows and the top's come from the builds and sign-off runs
+in `runs/rebuild.rst` (both levels built again, the partition with its small
+modules flattened); the top's third sign-off run had not finished its drc
+and levels checks when these records were written. Flat timing, the
+rev B margin and the bench, coverage and mutant rows come from earlier runs
+named in the last column.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup WNS, routed, slow corner | not negative | +5.1 ps (fifth sign-off run: setup passes at every corner) | `runs/band_engine_closure.rst`, fifth sign-off run on the final database from 7_10_fix |
-| partition hold WNS, routed, fast corner | not negative | +8.0 ps (+14.2 ps at TT, +14.3 ps at SS) | fifth sign-off run |
-| partition max data transition, routed | 120 ps | passes at every corner | fifth sign-off run |
-| partition clock-pin slew, typical | 60 ps | passes; 59.4 ps worst | fifth sign-off run |
-| partition port registers from the mean clock | within sign-off's skew rule | passes; 21.1 ps at the slow corner | fifth sign-off run |
-| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 57 violations) with the nets they name routed again (7_10_fix, 34 min on 12 threads) | `runs/band_engine_closure.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD passes, VSS 1.08% at a row end beside a macro halo that cuts the M5 strap; project script (third run's database): 0.64% VDD, 0.87% VSS | fifth sign-off run; `make measure-ir` at 111f87f |
-| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass, as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, clocks and slack (25 checks) | fifth sign-off run |
-| top setup WNS after the tree repair | not negative | placed again with the port registers anchored: +1.5 ps, hold +6.8 ps, on placement parasitics with the partition's post-tree views (estimate); previous placement -29.4 ps, hold +7.1 ps | `runs/rtsa_replace.rst`, 01e627a; `runs/rtsa_route.rst`, d33108b |
-| top global route overflow | none | 0, with half of M2 kept back; on its wires setup -62.8 ps and hold -2.9 ps before the repair round that now runs there, setup -2.3 ps (TNS -5.1 ps) and hold +6.7 ps after it, 14 pins over 120 ps (previous placement -75.4 and -15.4 ps, no repair there) | `runs/rtsa_replace.rst`, repair on the global routes |
-| top detailed route | no violations | 0 (2 h 29 min on 12 threads, 17.8 GB) | `runs/rtsa_route.rst`, 88d5503 |
-| top setup and hold WNS, routed, before repair | not negative | setup -93.7 ps at SS (77 endpoints), hold -40.6 ps at SS and -33.5 ps at FF (first top sign-off run, partition views) | first top sign-off run, 5b70b01 |
-| top setup and hold WNS, after the repair round | not negative | setup -50.2 ps at SS (33 endpoints, TNS -458.5 ps); hold -9.9 ps at FF (15 endpoints), -2.6 ps at TT (4) | second top sign-off run, `runs/rtsa_route.rst` |
-| top max data transition, routed, before repair | 120 ps | 191 pins over at SS, worst 1.038 ns at `u_ahb` | first top sign-off run |
-| top max data transition, after the repair round | 120 ps | 41 pins over at SS, worst 0.870 ns on a constant net from `u_registers` to `u_ahb` | second top sign-off run |
-| top clock-pin slew and port registers | 60 ps; skew rule | pass (clocks 16 of 16); worst clock pin 40.1 ps at typical, port registers within 44.0 ps of the mean (flow report) | second top sign-off run |
-| top DRC, LVS, routing, equivalence, rtl, crossings | clean | drc passes on 792 of 3,960 windows (no judged marker; 969,727 in the rules that sign-off counts as stock), lvs 7 of 7, routing, equiv, rtl and crossings pass; levels fails until the partition passes | second top sign-off run, 4421d2c |
-| top static IR drop | 2.0% (3% with the partition's) | 2.35% VDD, 2.66% VSS at the partition pins (project script; 2.99% and 3.53% with the partition's); each partition fed 48.2 mW where its sign-off run reads 114.2 mW, so understated; sign-off's ir stops on the locked macro powers | `make measure-ir` on the routed top before repair, 5b70b01 |
+| partition size | at most 1.5 times the locked plan (78,000 cells) | 68,277 cells (71,742 with buffers and ties), 11,850 flops; passes | partition sign-off run of `runs/rebuild.rst` (small modules flattened, 64613b5) |
+| partition setup WNS, routed, slow corner | not negative | +8.5 ps (+111.7 ps at TT, +155.4 ps at FF) | partition sign-off run of `runs/rebuild.rst`, final database from 7_10_fix |
+| partition hold WNS, routed, fast corner | not negative | +8.7 ps (+12.0 ps at TT and SS) | same run |
+| partition max data transition, routed | 120 ps | passes at every corner | same run |
+| partition clock-pin slew, typical | 60 ps | **68.5 ps on 5 of 11,850 pins**, the worst on a leaf split in the first repair round (`clknet_split_16`); a clock leaf repair stage on the routed partition is written and dry-run, not routed | same run; `flow/band_engine/clock_fix.tcl` |
+| partition port registers from the mean clock | within sign-off's skew rule | passes; 24.0 ps at the slow corner (limit 47.15 ps) | same run |
+| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix) | `runs/rebuild.rst` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo) | same run |
+| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass (drc on 61 of 304 windows), as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical and slack; power 110.1 mW | same run |
+| top setup and hold WNS, routed, after the repair round | not negative | setup **-9.1 ps at SS on 1 of 14,681 endpoints** (a seam register launched behind five tree balance buffers); hold passes at every corner in both modes | third top sign-off run (partial), `runs/rebuild.rst` |
+| top max data transition | 120 ps | **1 pin at 121.9 ps** at SS (`wire2528/A`); passes at TT and FF | third top sign-off run (partial) |
+| top clock-pin slew and port registers | 60 ps; skew rule | pass at every corner (clocks 16 of 16); the repair round's port balance took the port registers from -67.5..+25.4 ps to -29.6..+24.8 ps of the mean at SS | third top sign-off run (partial); 6_4_eco log |
+| top global route overflow | none | 0; setup -2.1 ps and hold +6.3 ps after the repair on the global routes | `runs/rebuild.rst`, 6_3_grt |
+| top detailed route | no violations | **316** after the repair round on the routed top (6_4_eco; the route before it, 6_4_route, was clean in 43 min); the top has no route fix stage yet | `runs/rebuild.rst` |
+| top LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass | third top sign-off run (partial) |
+| top DRC and routing | clean | routing passes (5 of 5 items; the router's 316 markers are not among its items); drc had not reported when these records were written; the second run (first placement) passed drc on 792 of 3,960 windows | third top sign-off run (partial); `runs/rtsa_route.rst` |
+| top static IR drop | 2.0% (3% with the partition's) | project script, estimate: 0.66% VDD, 0.68% VSS at the top; 1.15% and 1.19% with the partition's (partition 0.49% and 0.51% by the same script); sign-off's ir stops on the locked macro powers | `make measure` on the final databases of `runs/rebuild.rst` |
 | flat timing, routed netlists, slow corner | not negative | after the repair round: setup -74.0 ps (23.8 ps worse than with the views), hold across the boundary -8.5 ps; the flat top's worst hold, -64.2 ps on input ports, comes from the port budgets' mean clock arrival, which the flat netlist takes over the partitions' registers too | `make flat-timing`, `runs/rtsa_route.rst` |
-| cells as placed, whole design | about 225,000 | 556,525 (6 x 87,312 + 32,653) | `runs/rtsa_first_placement.rst`, e4c709a |
+| cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
-| SLVT share | at most 35% | 0.6% partition (routed), 1.5% top (placed), 0.7% flat | `make measure-slvt` on the final partition and the placed top |
+| SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure` on the final databases of `runs/rebuild.rst` |
 | rev B repairs against 4% of instances | at most 3,774 in the partition | at least 256 | `scripts/rev_b_margin.tcl` on the final partition |
 | spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | `signoff run --only bench`, 461cc5d |
 | benches | at most 12 runs, under 40 s | partition 8 runs, 2.6 s; top 6 runs, 21 to 29 s with the machine loaded | `signoff run --only bench`, 461cc5d |
@@ -85,7 +88,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at every level, and the project's own checks below; it takes hours and runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level, and the project's own checks below; it takes hours and runs outside CI |
 | `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, a repair round on the routed database, GDS and its routed views |
 | `make views-placed-band_engine`, `make views-tree-band_engine` | views of the placed partition and of its repaired tree, with which the top is placed and then taken through its trees and routing while the partition routes |
 | `make place-rtsa`, `make route-rtsa` | the top through placement with its scan chains, and on to GDS |
@@ -118,45 +121,39 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The top's worst setup paths at its second sign-off run went from partition
-  outputs to top registers at the far side of the die (`u_band0/psd_show` to
-  the spectrogram's lane 0 capture registers, about 700 ps of wire), and from
-  one distribution bank, which synthesis had merged from six, to all
-  partitions. The top is placed again: one bank per partition is kept, and
-  the registers at partition pins are anchored beside them during global
-  placement (`runs/rtsa_replace.rst`). At global route it read -62.8 ps
-  setup on the seams' Booth products and -2.9 ps hold; the global route
-  stage now runs the repair round on its routes (clock root and clock nets,
-  repeaters on long nets, slew, setup, hold) and reads -2.3 ps and +6.7 ps.
-  It routes clean in 1 h 59 min; on the extracted wires it reads -21.5 ps
-  setup, -16.7 ps hold and a clock spread of 135 ps, with a port register
-  83.7 ps from the mean. The repair round on the routed top and sign-off are
-  still to run.
-- Five constant-0 nets of the register block's read data crossed it from a
-  tie cell through one buffer (0.87 ns of transition at `u_ahb`); the flow
-  now removes the buffers behind tie cells before splitting them, in the new
-  placement.
-- The top's repair round touched 5,232 nets, and routing them on the kept
-  wires took as long as the first full routing (2 h 25 min).
-- The partition's final database comes from its second repair round
-  (`7_9_eco`, which keeps the routed tree) and the route fix of the nets
-  that its routing left with 57 violations (`7_10_fix`, routed clean). Its
-  fifth sign-off run passes timing at every corner.
-- The partition's VSS drop is 1.08% against 1.0%, at the east end of a row
-  segment (x = 222.7 um), where the 2 um halo of a persistence bank cuts the
-  core grid's M5 pair, leaving the rows 5.4 um past the last VSS strap; the
-  grid was not changed, since that is a full partition run.
+- The partition's clock-pin slew: five register clock pins are over 60 ps,
+  the worst on the leaf `clknet_split_16` at 68.5 ps at the typical corner against 60 ps. The
+  leaf was split off in the first repair round on the routed partition on
+  estimated wires; a BUFx24 drives eight registers and the stage-3 delay
+  line's two 25 fF clock pins. Swapping the leaf drivers to SLVT gained
+  1.4 ps only. The flow's new stage `7_11_clock` times the typical corner on
+  the routed partition's extraction and sizes up or splits the leaves over
+  55 ps; its dry run on the final database splits this leaf and
+  `clknet_split_15` (62.2 ps). It has not been routed or signed off, and the
+  top's views will change with it.
+- The top: its third sign-off run (on the build of `runs/rebuild.rst`)
+  misses setup by 9.1 ps on one seam register pair, launched late behind
+  five balance buffers of the tree stage, and the transition limit on one
+  pin (121.9 ps at SS); its repair round's routing ended with 316
+  violations (mostly M1 and M2 spacing and shorts), which a route fix stage
+  like the partition's 7_10_fix would route again. The second run, on the
+  first placement, had missed setup by 50.2 ps on 33 endpoints, hold by
+  9.9 ps and the transition limit on 41 pins.
+- The repair rounds on routed databases stop in detailed routing on
+  `DRT-1231` (a scan flop's SE pin without an access point, on a net that
+  the round did not touch); the stage destroys that flop's wires and routes
+  again from the start, which costs a whole routing each time (two retries
+  in the partition's second round, one at the top).
 - The locked top limits give the SRAMs' powers (`power.macro_mw`), but the
   SRAMs lie inside the partition, so sign-off's power and ir checks stop at
   the top. The project's IR script stands in.
-- The partition places at 87,459 cells against the plan's 28,000, because the
-  exact twiddle and correction multipliers at one sample per cycle hold about
-  45,000 cells. Six bands (54 SRAMs) give about 557,000 cells against the
-  mission's 225,000 cells and 72 SRAMs. Narrower twiddle and correction
-  arithmetic is the change to the specification that would bring it back.
+- The partition places at 75,356 cells against the plan's 28,000, because the
+  exact twiddle and correction multipliers at one sample per cycle hold most
+  of it. Six bands (54 SRAMs) give 487,257 cells against the mission's
+  225,000 cells and 72 SRAMs. Narrower twiddle and correction arithmetic is
+  the change to the specification that would bring it back.
 - The locked planned sizes (52,000 and 34,000 cells) are twice the
-  specification's estimates, and the partition's synthesized netlist exceeds
-  1.5 times the locked size.
+  specification's estimates.
 - Global routing at the top names M8 and M9 with no capacity, because with M7
   as its top layer the router also blocked M7 over the partitions. The cause
   is not understood.
