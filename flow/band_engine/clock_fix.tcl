@@ -57,6 +57,7 @@ if {[info exists ::env(CLOCK_DRY)]} {
 }
 
 # Legalize only what the repair added or resized, two sites clear of its neighbours for the router's pin access (DRT-1231).
+# This block repeats the end of eco_final.tcl; moving it into flow/common/eco.tcl would change the stamps of every repair stage from 7_3 on.
 set changed [changed_cells $masters]
 puts "== [llength $changed] cells added or resized"
 set_placement_padding -instances $changed -left 2 -right 2
