@@ -234,6 +234,22 @@ The project's own checks on both final databases
     timing_band_slow: band alone, setup 8.5 ps, hold 12.0 ps, propagated clocks
     timing_top_slow: top alone, setup -9.1 ps, hold 13.7 ps, propagated clocks
 
+``make flat-timing`` (the same ``make measure``), each partition copy with
+its own SPEF, exited 1 on its misses::
+
+    flat slow: setup WNS -9.1 ps; hold WNS -74.5 ps, TNS -350.3 ps
+               setup worst inside partition 8.5 ps, across boundary 68.6 ps
+               hold worst top -74.5 ps, inside partition 12.0 ps, across boundary -2.4 ps
+    flat fast: setup WNS 231.6 ps; hold WNS -29.7 ps, TNS -1303.6 ps
+               hold worst top -29.7 ps, inside partition 8.7 ps, across boundary -2.4 ps
+    timing_flat_fast FAIL: flat hold WNS -29.7 ps at the fast corner, propagated clocks
+    top alone: hold +13.7 ps (slow), +4.0 ps (fast)
+
+The flat top's worst hold paths start at input ports (``scan_in[10]``,
+``scan_in[12]``, ``trig_gate``), whose budgets count from the mean clock
+arrival, which the flat netlist takes over the partitions' registers as well
+as the top's; the top alone passes hold.
+
 The IR figures are estimates (typical-only SRAM views, each partition's
 sign-off power of 110.1 mW spread along its M6 straps, M8 and M9 at the
 script's resistances). The top's skew of 340.8 ps is over its own

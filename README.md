@@ -45,8 +45,8 @@ partition pin are estimates too (flat timing below shows how far).
 The partition's rows and the top's come from the builds and sign-off runs
 in `runs/rebuild.rst` (both levels built again, the partition with its small
 modules flattened); the top's third sign-off run had not finished its drc
-and levels checks when these records were written. Flat timing, the
-rev B margin and the bench, coverage and mutant rows come from earlier runs
+and levels checks when these records were written. The rev B margin and
+the bench, coverage and mutant rows come from earlier runs
 named in the last column.
 
 | target | specification | measured | run, commit |
@@ -68,7 +68,7 @@ named in the last column.
 | top LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass | third top sign-off run (partial) |
 | top DRC and routing | clean | routing passes (5 of 5 items; the router's 316 markers are not among its items); drc had not reported when these records were written; the second run (first placement) passed drc on 792 of 3,960 windows | third top sign-off run (partial); `runs/rtsa_route.rst` |
 | top static IR drop | 2.0% (3% with the partition's) | project script, estimate: 0.66% VDD, 0.68% VSS at the top; 1.15% and 1.19% with the partition's (partition 0.49% and 0.51% by the same script); sign-off's ir stops on the locked macro powers | `make measure` on the final databases of `runs/rebuild.rst` |
-| flat timing, routed netlists, slow corner | not negative | after the repair round: setup -74.0 ps (23.8 ps worse than with the views), hold across the boundary -8.5 ps; the flat top's worst hold, -64.2 ps on input ports, comes from the port budgets' mean clock arrival, which the flat netlist takes over the partitions' registers too | `make flat-timing`, `runs/rtsa_route.rst` |
+| flat timing, routed netlists, slow corner | not negative | setup -9.1 ps (the top's own seam path; +68.6 ps across the boundary); hold across the boundary -2.4 ps at both corners; the flat top's worst hold, -74.5 ps (slow) and -29.7 ps (fast) on input ports, comes from the port budgets' mean clock arrival, which the flat netlist takes over the partitions' registers too | `make flat-timing` on the final netlists of `runs/rebuild.rst` |
 | cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
 | SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure` on the final databases of `runs/rebuild.rst` |
