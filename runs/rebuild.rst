@@ -257,4 +257,8 @@ registers, whose tree is balanced to the partitions' clock pins and not to
 each other. ``make scan-shift-band_engine`` and ``make
 four-state-band_engine`` passed on the partition's final netlist and RTL
 (``SCAN SHIFT PASS``: four chains of 2,961 to 2,963 flops; ``FOUR STATE
-PASS``).
+PASS``). ``make scan-shift-rtsa four-state-rtsa SIMS_THREADS=2`` then passed
+on the top's final netlist with the partition's: 16 chains of 93 to 4,061
+flops each shifted through (``SCAN SHIFT PASS``, 338 s), and the top's
+four-state runs (``FOUR STATE PASS``). ``make rev-b-margin`` was not run on
+this build.
