@@ -183,8 +183,9 @@ Top sign-off run (third), partial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rtsa.toml -j 10 --record`` on that final database,
-started at 17:26 and still in its drc and levels checks when these records
-were written. The checks that had reported::
+started at 17:26 and stopped at 18:27, before its drc and levels checks had
+reported, to free the cores for the CI run ahead of hand-in; it wrote no
+record. The checks that had reported::
 
     PASS  lock, size, structure, equiv, design, bench, crossings, placement, coverage,
           parasitics, corners, gatesim, grid, constrained, exceptions, sdc, macros
