@@ -3,8 +3,8 @@
 source flow/common/stage.tcl
 set build $::env(RTSA_BUILD)
 
-# The input is the repair round's database; FILL_INPUT names another, such as the routed database before the round.
-set input [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "6_4_eco.odb"}]
+# The input is the last repair's database; FILL_INPUT names another, such as the routed database before the repairs.
+set input [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "6_4_last.odb"}]
 puts "== open $build/$input"
 read_db $build/$input
 

@@ -39,7 +39,7 @@ rtsa_env = RTSA_BUILD=$(RTSA) RTSA_BAND_LIB=$(RTSA_BAND_LIB) RTSA_BAND_VIEWS=$(R
 define rtsa_stage
 @mkdir -p $(RTSA)/logs
 @echo "== $(rtsa_script) -> $@"
-$(rtsa_env) $(OPENROAD) $(rtsa_script) 2>&1 | tee $(rtsa_log) | $(band_quiet)
+$(STAGE_ENV) $(rtsa_env) $(OPENROAD) $(rtsa_script) 2>&1 | tee $(rtsa_log) | $(band_quiet)
 endef
 
 RTSA_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/band/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -111,7 +111,16 @@ $(RTSA)/6_4_eco.odb: private STAGE_THREADS = $(ROUTE_THREADS)
 $(RTSA)/6_4_eco.odb: private STAGE_LOCK = $(ROUTE_LOCK)
 $(RTSA)/6_4_eco.odb: $(call rtsa_sums,flow/rtsa/eco.tcl flow/rtsa/port_balance.tcl flow/common/eco.tcl) $(RTSA)/6_4_route.odb $(RTSA)/6_4_extract.spef $(RTSA_ROUTED_COMMON)
 	$(rtsa_stage)
-$(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_eco.odb $(RTSA_COMMON)
+# the last repair on the routed top, timed on the extraction of the round's database, with the nets that the round's routing left with violations
+$(RTSA)/6_4_last_extract.spef: private STAGE_ENV = EXTRACT_INPUT=6_4_eco.odb EXTRACT_OUTPUT=6_4_last_extract.spef
+$(RTSA)/6_4_last_extract.spef: $(call rtsa_sums,flow/rtsa/extract.tcl flow/common/eco.tcl) $(RTSA)/6_4_eco.odb
+	$(rtsa_stage)
+$(RTSA)/6_4_last.odb: private STAGE_THREADS = $(ROUTE_THREADS)
+$(RTSA)/6_4_last.odb: private STAGE_LOCK = $(ROUTE_LOCK)
+$(RTSA)/6_4_last.odb: private STAGE_ENV = LAST_INPUT=6_4_eco.odb LAST_SPEF=6_4_last_extract.spef LAST_DRC=6_4_eco.drc LAST_OUTPUT=6_4_last
+$(RTSA)/6_4_last.odb: $(call rtsa_sums,flow/rtsa/eco_last.tcl flow/common/eco.tcl) $(RTSA)/6_4_eco.odb $(RTSA)/6_4_last_extract.spef $(RTSA_ROUTED_COMMON)
+	$(rtsa_stage)
+$(RTSA)/6_5_fill.odb: $(call rtsa_sums,flow/rtsa/fill.tcl) $(RTSA)/6_4_last.odb $(RTSA_COMMON)
 	$(rtsa_stage)
 $(RTSA)/final/6_final.odb: $(call rtsa_sums,flow/rtsa/final.tcl flow/common/eco.tcl) $(RTSA)/6_5_fill.odb $(RTSA_COMMON)
 	$(rtsa_stage)
@@ -133,7 +142,7 @@ $(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_FIN
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RTSA)/logs/6_final_gds.log | sed -n '/ERROR\|WARNING/p'
 
 # reports with clock trees, at every corner
-RTSA_TREE_STAGES := 6_1_cts 6_2_repair 6_3_grt 6_4_route 6_4_eco 6_5_fill
+RTSA_TREE_STAGES := 6_1_cts 6_2_repair 6_3_grt 6_4_route 6_4_eco 6_4_last 6_5_fill
 RTSA_TREE_REPORTS := $(patsubst %,$(RTSA)/reports/%.txt,$(RTSA_TREE_STAGES) 6_final)
 $(RTSA_TREE_REPORTS): $(RTSA)/reports/%.txt: $(call rtsa_sums,flow/rtsa/report_tree.tcl) $(RTSA_ROUTED_COMMON)
 	@mkdir -p $(RTSA)/logs
