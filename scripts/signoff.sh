@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
+band_jobs=${SIGNOFF_BAND_JOBS:-4}
 logs=build/signoff_run
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -26,23 +27,30 @@ run_step() {
     return 1
 }
 
-# Build both levels to GDS in one make with two jobs: the top is placed with
-# the placed partition's views, takes its trees and routing with those of the
-# partition's repaired tree, and waits for the routed partition's views only
-# in its repair round on the routed top. The stages that route in detail
-# take turns on one lock (Makefile, ROUTE_LOCK).
-run_step route_both make -j2 route-band_engine views-band_engine route-rtsa THREADS="$threads"
+# Build both levels to GDS with two make jobs: the top is placed with the
+# placed partition's views and takes its trees and first routing with those of
+# the partition's repaired tree, while the partition is routed. The stages
+# that route in detail take turns on one lock (Makefile, ROUTE_LOCK).
+run_step route_band make -j2 route-band_engine views-band_engine build/rtsa/6_4_route.odb THREADS="$threads"
 
-# Sign-off at every level, whatever the verdict
-for level in band_engine rtsa; do
-    run_step "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs"
-    tail -n 3 "$logs/signoff_$level.log"
-done
+# The partition's sign-off runs beside the top's repair stages on the routed
+# top, which are the first to read the routed partition's views.
+run_step signoff_band_engine signoff run signoff/band_engine.toml -j "$band_jobs" &
+band_signoff=$!
+run_step route_rtsa make route-rtsa THREADS="$threads"
+wait "$band_signoff"
 
-# The project's own checks on the final databases
+# The top's sign-off beside the project's own checks on the final databases,
+# whatever the verdicts
+run_step signoff_rtsa signoff run signoff/rtsa.toml -j "$jobs" &
+top_signoff=$!
 run_step measure make measure THREADS=4
 run_step sims make sims
 run_step rev_b_margin make rev-b-margin
+wait "$top_signoff"
+for level in band_engine rtsa; do
+    tail -n 3 "$logs/signoff_$level.log"
+done
 
 # Summary
 echo

@@ -88,7 +88,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
-| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level, and the project's own checks below; it takes hours and runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level (the partition's beside the top's repair stages on the routed top, the top's beside the project's own checks below); it takes hours and runs outside CI |
 | `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, a repair round on the routed database, GDS and its routed views |
 | `make views-placed-band_engine`, `make views-tree-band_engine` | views of the placed partition and of its repaired tree, with which the top is placed and then taken through its trees and routing while the partition routes |
 | `make place-rtsa`, `make route-rtsa` | the top through placement with its scan chains, and on to GDS |
