@@ -57,3 +57,6 @@ rebuild,rtsa,repair on the global routes (6_3_grt; global-route parasitics),-2.1
 rebuild,rtsa,detailed route (6_4_route) and its extraction before the repair round on the routed top,-12.4,-14.0,-29.1,0,0,,
 rebuild,rtsa,repair round on the routed top with the port balance (6_4_eco): routing ended with violations,,,,0,316,,
 rebuild_top_signoff,rtsa,third top sign-off run on the final database (partial: drc and levels not reported at the time of writing),-9.1,-9.1,,,316,,
+clock_leaf_v1_band_signoff,band_engine,sign-off run on the final database from the first clock leaf stage (4be6e51; clock-pin slew 81.1 ps at TT on 3 pins; hold -15.4 ps at FF on 2 endpoints),8.5,0.0,-15.4,,0,11898.9,
+third_build,band_engine,clock leaf stage split by place (7_11_clock): final database,,,,0,0,,
+third_build_band_signoff,band_engine,sign-off run on the final database from 7_11_clock (SIGNOFF PASS on the second run; clock-pin slew 49.9 ps at TT),8.5,0.0,8.6,,0,11898.5,

@@ -12,20 +12,21 @@ on an L-shaped top outline.
 
 ![rtsa routed, six bands](runs/img/rtsa_rebuilt.png)
 
-The design is not signed off. Both levels were built again from an empty
-build folder with the partition's small modules flattened in synthesis
-(`runs/rebuild.rst`). The partition's sign-off run on that build passes
-size (68,277 cells against 78,000), timing at every corner (setup +8.5 ps at
-SS, hold +8.7 ps at FF), IR drop (VDD 0.65%, VSS 0.76%), transition, drc,
-lvs and equivalence, and misses only the clock-pin slew at the typical
-corner (68.5 ps against 60 ps, on five pins); a clock leaf repair
-stage for it (`7_11_clock`) is in the flow and was run only dry. The top was
-placed, given its trees, routed and repaired on that partition; its third
-sign-off run misses setup by 9.1 ps on one endpoint and the transition limit
-on one pin (121.9 ps), passes hold, clocks, lvs, rtl and equivalence, and
-passes routing, and had not reported drc when these records were written;
-its repair round's routing left 316 router violations. `make signoff` has not been run in one
-piece. See the open items and `signoff/pending`.
+The design is not signed off. The partition is: both levels were built a
+third time from an empty build folder (`runs/clock_leaf_and_last_repair.rst`),
+and the partition's sign-off run on its final database, after the clock leaf
+stage that splits slow leaves by place (`7_11_clock`), is SIGNOFF PASS
+(setup +8.5 ps at SS, hold +8.6 ps at FF, clock-pin slew 49.9 ps at TT
+against 60 ps, size 68,277 cells against 78,000, VDD 0.65% and VSS 0.76%
+drop; drc on the deck's 61 sampled windows of 304). The top of that build
+had not reached GDS when these records were written: its figures below are
+from the previous build (`runs/rebuild.rst`), whose third top sign-off run
+missed setup by 9.1 ps on one endpoint and the transition limit on one pin
+(121.9 ps), passed hold, clocks, lvs, rtl and equivalence, and had not
+reported drc; its repair round's routing left 316 router violations, which
+the new last repair stage on the routed top (`6_4_last`) routes again; that
+stage has run only dry. `make signoff` has not been run in one piece. See
+the open items and `signoff/pending`.
 
 ## RTL freeze
 
@@ -42,24 +43,24 @@ hold, with 5% OCV and 30 ps setup / 5 ps hold uncertainty. The SRAM Liberty is
 typical only, so every figure on a macro path is an estimate, and the top is
 timed with the routed partition's Liberty views, so its figures across a
 partition pin are estimates too (flat timing below shows how far).
-The partition's rows and the top's come from the builds and sign-off runs
-in `runs/rebuild.rst` (both levels built again, the partition with its small
-modules flattened); the top's third sign-off run had not finished its drc
-and levels checks when these records were written. The rev B margin and
+The partition's rows come from the third build and its sign-off run in
+`runs/clock_leaf_and_last_repair.rst`; the top's from the previous build and
+sign-off runs in `runs/rebuild.rst`, whose third top sign-off run had not
+finished its drc and levels checks when those records were written. The rev B margin and
 the bench, coverage and mutant rows come from earlier runs
 named in the last column.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition size | at most 1.5 times the locked plan (78,000 cells) | 68,277 cells (71,742 with buffers and ties), 11,850 flops; passes | partition sign-off run of `runs/rebuild.rst` (small modules flattened, 64613b5) |
-| partition setup WNS, routed, slow corner | not negative | +8.5 ps (+111.7 ps at TT, +155.4 ps at FF) | partition sign-off run of `runs/rebuild.rst`, final database from 7_10_fix |
-| partition hold WNS, routed, fast corner | not negative | +8.7 ps (+12.0 ps at TT and SS) | same run |
+| partition size | at most 1.5 times the locked plan (78,000 cells) | 68,277 cells (71,742 with buffers and ties), 11,850 flops; passes | partition sign-off run (SIGNOFF PASS) of `runs/clock_leaf_and_last_repair.rst`, final database from 7_11_clock |
+| partition setup WNS, routed, slow corner | not negative | +8.5 ps (+111.3 ps at TT, +154.9 ps at FF) | same run |
+| partition hold WNS, routed, fast corner | not negative | +8.6 ps (+11.7 ps at TT, +11.4 ps at SS) | same run |
 | partition max data transition, routed | 120 ps | passes at every corner | same run |
-| partition clock-pin slew, typical | 60 ps | **68.5 ps on 5 of 11,850 pins**, the worst on a leaf split in the first repair round (`clknet_split_16`); a clock leaf repair stage on the routed partition is written and dry-run, not routed | same run; `flow/band_engine/clock_fix.tcl` |
-| partition port registers from the mean clock | within sign-off's skew rule | passes; 24.0 ps at the slow corner (limit 47.15 ps) | same run |
-| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix) | `runs/rebuild.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo) | same run |
-| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass (drc on 61 of 304 windows), as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical and slack; power 110.1 mW | same run |
+| partition clock-pin slew, typical | 60 ps | 49.9 ps, 0 of 11,850 pins over; 68.5 ps on 5 pins before the clock leaf stage split two leaves by place, 81.1 ps with its first version (far half of the sinks moved) | same run; `flow/band_engine/clock_fix.tcl` |
+| partition port registers from the mean clock | within sign-off's skew rule | passes; 23.9 ps at the slow corner (limit 47.15 ps) | same run |
+| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix), and the clock leaf stage's 5 nets (7_11_clock) | `runs/clock_leaf_and_last_repair.rst` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo) | partition sign-off run (SIGNOFF PASS) of `runs/clock_leaf_and_last_repair.rst` |
+| partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass (drc on 61 of 304 windows), as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, slack and clocks; power 110.1 mW (estimate: typical-only SRAM views) | same run |
 | top setup and hold WNS, routed, after the repair round | not negative | setup **-9.1 ps at SS on 1 of 14,681 endpoints** (a seam register launched behind five tree balance buffers); hold passes at every corner in both modes | third top sign-off run (partial), `runs/rebuild.rst` |
 | top max data transition | 120 ps | **1 pin at 121.9 ps** at SS (`wire2528/A`); passes at TT and FF | third top sign-off run (partial) |
 | top clock-pin slew and port registers | 60 ps; skew rule | pass at every corner (clocks 16 of 16); the repair round's port balance took the port registers from -67.5..+25.4 ps to -29.6..+24.8 ps of the mean at SS | third top sign-off run (partial); 6_4_eco log |
