@@ -144,3 +144,93 @@ session a corner) were written from this database at 00:18.
 
 The picture is the final DEF of the partition from 7_11_clock
 (``scripts/layout_image.py``).
+
+Top
+~~~
+
+=================  =====  ==============================================================
+stage              done   result
+=================  =====  ==============================================================
+1_synth to 6_3     21:07  as in ``runs/rebuild.rst`` (the same placed and tree views of
+                          the partition): 35,121 cells; setup -2.1 ps and hold +6.3 ps
+                          after the repair on the global routes; no overflow
+6_4_route          22:09  0 violations (59 min 54 s on 12 threads beside the partition's
+                          stages, peak 20.2 GB)
+6_4_eco            01:34  on the routed partition's views of this build; 0 violations
+                          (1 h 3 min, peak 24.6 GB)
+6_4_last           --     running when this record was written
+=================  =====  ==============================================================
+
+Repair round on the routed top (6_4_eco), from 00:19 on 12 threads::
+
+    before repair: setup -6.19 ps, TNS -9.99 ps; hold -30.73 ps
+    port registers: 420
+    port balance pass 0: -69.0 to +26.6 ps of the mean (slow) -> 17 buffers
+    port balance pass 1: -30.5 to +26.0 ps -> 1 buffer
+    port balance pass 2: -28.7 to +26.0 ps, no buffer (sign-off window 47.15 ps)
+    clock repair: no leaf over 52 ps, no tree net over 80 ps
+    repair_design: 2 data nets over 95 ps buffered
+    routing: wires of 1,440 changed nets destroyed, 1,417 new nets; 0 violations
+
+Its routing ran through without a DRT-1231 stop and ended clean, where the
+same stage on the previous build's partition views stopped once and left
+316 violations: the router's result turns on the set of changed nets.
+
+Last repair on the routed top (6_4_last), first run, on the extraction of
+6_4_eco's database (6_4_last_extract.spef)::
+
+    0 violations in reports/6_4_eco.drc on 0 nets
+    before the last repair (extracted): setup -8.45 ps, TNS -8.45 ps; hold +5.71 ps
+    RSZ: 4 slew violations; 3 setup endpoints; 34 hold endpoints (under the 10 ps margin)
+    after the last repair (placement estimates on the changed nets): setup +5.99 ps,
+        TNS 0; hold +10.00 ps
+    66 cells added or resized, 48,917 unchanged cells locked
+    wires destroyed on 106 changed nets, 39 new nets
+
+The own checks on the partition's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-band_engine four-state-band_engine SIMS_THREADS=2`` and
+the partition's half of ``make rev-b-margin`` (the same command as its
+first recipe line, by hand, since the top's database did not exist yet),
+beside the top's stages::
+
+    band_engine chain 0: 2963 flops, 3011 bits out inverted as expected
+    band_engine chain 1: 2963 flops, 3011 bits out inverted as expected
+    band_engine chain 2: 2963 flops, 3011 bits out inverted as expected
+    band_engine chain 3: 2961 flops, 3009 bits out inverted as expected
+    SCAN SHIFT PASS
+    FOUR STATE PASS
+    instances 82822, rev B budget 3312 (4.0%)
+    hold WNS at fast: rev A 8.6 ps (0 endpoints below 0), rev B 3.6 ps (0 endpoints below 0)
+    slew misses at 90 ps: 4
+    repairs needed (one cell each, at least): 4 of 3312 allowed
+    REV B MARGIN PASS
+
+``make measure``, ``make flat-timing``, the top's scan shift and four-state
+runs and the top's half of the rev B margin need the top's final database
+and were not run on this build.
+
+Open and weak points
+~~~~~~~~~~~~~~~~~~~~
+
+- The top of this build has no final database, GDS or sign-off run yet;
+  6_4_last, fill, the final stage and GDS remain, then the top's sign-off
+  run, the own checks and the flat timing.
+- ``make signoff`` was not run in one piece. Its script now runs the
+  partition's sign-off beside the top's repair stages and the top's beside
+  the own checks (6bf53d4); that arrangement has not been timed in a whole
+  run. On this build the stages alone took from 20:33 to past 01:50 with
+  the top's last stage still routing.
+- ``flow/rtsa/eco_last.tcl`` repeats the parsing of the router's report in
+  ``flow/band_engine/route_fix.tcl`` and the legalize-and-route block of
+  ``flow/rtsa/eco.tcl``; a shared procedure in ``flow/common/eco.tcl``
+  would change the stamps of every repair stage of both levels, so it waits
+  for a build that changes them anyway. ``flow/band_engine/clock_fix.tcl``
+  repeats the legalize-and-route block of the partition's last repair round
+  for the same reason.
+- DRT-1231 stops (a scan flop's SE pin without an access point) cost a
+  whole detailed route each: two in 7_9_eco on every build so far.
+- The top's 6_4_route took 60 minutes here against 43 on the previous
+  build, with the partition's stages and a CI run on the same cores; its
+  result (0 violations) is the same.

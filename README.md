@@ -23,9 +23,12 @@ had not reached GDS when these records were written: its figures below are
 from the previous build (`runs/rebuild.rst`), whose third top sign-off run
 missed setup by 9.1 ps on one endpoint and the transition limit on one pin
 (121.9 ps), passed hold, clocks, lvs, rtl and equivalence, and had not
-reported drc; its repair round's routing left 316 router violations, which
-the new last repair stage on the routed top (`6_4_last`) routes again; that
-stage has run only dry. `make signoff` has not been run in one piece. See
+reported drc; its repair round's routing left 316 router violations. On
+the third build the same round routed clean (0 violations), and the new last
+repair stage on the routed top (`6_4_last`) repairs what the round's own
+extraction still shows (setup -8.45 ps on one endpoint, hold under its
+10 ps margin on 34); its first run was in detailed routing when these
+records were written. `make signoff` has not been run in one piece. See
 the open items and `signoff/pending`.
 
 ## RTL freeze
@@ -46,9 +49,8 @@ partition pin are estimates too (flat timing below shows how far).
 The partition's rows come from the third build and its sign-off run in
 `runs/clock_leaf_and_last_repair.rst`; the top's from the previous build and
 sign-off runs in `runs/rebuild.rst`, whose third top sign-off run had not
-finished its drc and levels checks when those records were written. The rev B margin and
-the bench, coverage and mutant rows come from earlier runs
-named in the last column.
+finished its drc and levels checks when those records were written. The bench, coverage and mutant rows come from earlier runs named in the
+last column.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -65,7 +67,7 @@ named in the last column.
 | top max data transition | 120 ps | **1 pin at 121.9 ps** at SS (`wire2528/A`); passes at TT and FF | third top sign-off run (partial) |
 | top clock-pin slew and port registers | 60 ps; skew rule | pass at every corner (clocks 16 of 16); the repair round's port balance took the port registers from -67.5..+25.4 ps to -29.6..+24.8 ps of the mean at SS | third top sign-off run (partial); 6_4_eco log |
 | top global route overflow | none | 0; setup -2.1 ps and hold +6.3 ps after the repair on the global routes | `runs/rebuild.rst`, 6_3_grt |
-| top detailed route | no violations | **316** after the repair round on the routed top (6_4_eco; the route before it, 6_4_route, was clean in 43 min); the top has no route fix stage yet | `runs/rebuild.rst` |
+| top detailed route | no violations | previous build: **316** after the repair round on the routed top (6_4_eco; 6_4_route before it clean in 43 min); third build: 6_4_route and 6_4_eco clean (0 violations); the last repair stage 6_4_last, which also routes again every net that the round's report names, was routing when these records were written | `runs/rebuild.rst`; `runs/clock_leaf_and_last_repair.rst` |
 | top LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass | third top sign-off run (partial) |
 | top DRC and routing | clean | routing passes (5 of 5 items; the router's 316 markers are not among its items); drc had not reported when these records were written; the second run (first placement) passed drc on 792 of 3,960 windows | third top sign-off run (partial); `runs/rtsa_route.rst` |
 | top static IR drop | 2.0% (3% with the partition's) | project script, estimate: 0.66% VDD, 0.68% VSS at the top; 1.15% and 1.19% with the partition's (partition 0.49% and 0.51% by the same script); sign-off's ir stops on the locked macro powers | `make measure` on the final databases of `runs/rebuild.rst` |
@@ -73,7 +75,7 @@ named in the last column.
 | cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
 | SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure` on the final databases of `runs/rebuild.rst` |
-| rev B repairs against 4% of instances | at most 3,774 in the partition | at least 256 | `scripts/rev_b_margin.tcl` on the final partition |
+| rev B repairs against 4% of instances | 4% of the partition's instances (3,312 of 82,822) | 4 (slew misses at 90 ps; hold at FF +8.6 ps at rev A, +3.6 ps at rev B's uncertainty); REV B MARGIN PASS; the top's half not run on this build | `scripts/rev_b_margin.tcl` on the final partition of `runs/clock_leaf_and_last_repair.rst` |
 | spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | `signoff run --only bench`, 461cc5d |
 | benches | at most 12 runs, under 40 s | partition 8 runs, 2.6 s; top 6 runs, 21 to 29 s with the machine loaded | `signoff run --only bench`, 461cc5d |
 | coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | `signoff run --only coverage`, 461cc5d |
