@@ -187,6 +187,11 @@ Last repair on the routed top (6_4_last), first run, on the extraction of
     66 cells added or resized, 48,917 unchanged cells locked
     wires destroyed on 106 changed nets, 39 new nets
 
+Its detailed routing (from 01:37 on 12 threads) ended the initial pass
+with 392 violations at 22 min 15 s (peak 24.0 GB) and was in its first
+optimization pass at 02:00, when this record was written; its result is
+not known.
+
 The own checks on the partition's final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
