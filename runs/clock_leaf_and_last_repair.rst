@@ -158,7 +158,7 @@ stage              done   result
                           stages, peak 20.2 GB)
 6_4_eco            01:34  on the routed partition's views of this build; 0 violations
                           (1 h 3 min, peak 24.6 GB)
-6_4_last           --     running when this record was written
+6_4_last           02:25  0 violations; fill, final and GDS not run yet
 =================  =====  ==============================================================
 
 Repair round on the routed top (6_4_eco), from 00:19 on 12 threads::
@@ -189,8 +189,9 @@ Last repair on the routed top (6_4_last), first run, on the extraction of
 
 Its detailed routing (from 01:37 on 12 threads) ended the initial pass
 with 392 violations at 22 min 15 s (peak 24.0 GB) and was in its first
-optimization pass at 02:00, when this record was written; its result is
-not known.
+optimization pass at 02:00. It ended at 02:25 with 0 violations in
+``reports/6_4_last.drc`` and wrote 6_4_last.odb; fill, the final stage,
+GDS and the top's sign-off run had not run when this record was written.
 
 The own checks on the partition's final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
