@@ -160,6 +160,7 @@ set hold [report_check hold min]
 if {$view eq "flat"} {
   foreach {label path_delay} {setup max hold min} {
     set worst [dict create]
+    set worst_path [dict create]
     set ends [find_timing_paths -path_delay $path_delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
       cannot_run $check "no constrained $label path"
@@ -171,12 +172,13 @@ if {$view eq "flat"} {
       set slack [get_property $end slack]
       if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
         dict set worst $class $slack
+        dict set worst_path $class "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
       }
     }
     set last [get_property [lindex $ends end] slack]
     foreach class {top "inside partition" "across boundary"} {
       if {[dict exists $worst $class]} {
-        say [format "%s worst %-16s %.1f ps" $label $class [dict get $worst $class]]
+        say [format "%s worst %-16s %.1f ps (%s)" $label $class [dict get $worst $class] [dict get $worst_path $class]]
       } else {
         say [format "%s worst %-16s above %.1f ps" $label $class $last]
       }

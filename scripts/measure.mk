@@ -8,8 +8,11 @@ measure_quiet := sed -e '/^read_liberty/d' -e '/ODB-0227/d' -e '/ODB-0394/d' -e 
 # Databases and views, by default the final ones
 MEASURE_BAND_DB ?= build/band_engine/final/6_final.odb
 MEASURE_TOP_DB ?= build/rtsa/final/6_final.odb
-MEASURE_BAND_SPEF ?=
-MEASURE_TOP_SPEF ?=
+# The final databases are measured on their own extraction; any other
+# database (a placed one, or a planted bad input) on placement estimates,
+# unless a SPEF is named.
+MEASURE_BAND_SPEF ?= $(if $(filter build/band_engine/final/6_final.odb,$(MEASURE_BAND_DB)),build/band_engine/final/6_final.spef)
+MEASURE_TOP_SPEF ?= $(if $(filter build/rtsa/final/6_final.odb,$(MEASURE_TOP_DB)),build/rtsa/final/6_final.spef)
 MEASURE_BAND_VIEWS ?= build/band_engine/views
 MEASURE_BAND_SIGNOFF ?= build/signoff/band_engine/report.json
 MEASURE_BAND_OUT ?= build/band_engine/measure
