@@ -60,3 +60,7 @@ rebuild_top_signoff,rtsa,third top sign-off run on the final database (partial: 
 clock_leaf_v1_band_signoff,band_engine,sign-off run on the final database from the first clock leaf stage (4be6e51; clock-pin slew 81.1 ps at TT on 3 pins; hold -15.4 ps at FF on 2 endpoints),8.5,0.0,-15.4,,0,11898.9,
 third_build,band_engine,clock leaf stage split by place (7_11_clock): final database,,,,0,0,,
 third_build_band_signoff,band_engine,sign-off run on the final database from 7_11_clock (SIGNOFF PASS on the second run; clock-pin slew 49.9 ps at TT),8.5,0.0,8.6,,0,11898.5,
+third_build,rtsa,final stage after 6_4_last and fill (6_final; extracted; flow report),5.9,0.0,6.4,0,0,6995.1,48983
+third_build_top_signoff,rtsa,top sign-off run on the final database (SIGNOFF OPEN: 27 passed; power and ir open on the locked macro powers),5.9,0.0,9.9,,0,6995.1,
+third_build_flat,rtsa,flat timing on the final netlists at SS (hold -76.2 ps on input ports; -0.5 ps across the boundary; +1.2 ps across it at FF),5.9,0.0,-76.2,,,,
+clean_checkout_make_signoff,rtsa,make signoff from a clean checkout of bff2fba stopped after an hour (partition at 7_4_grt; top 6_3_grt hold +2.86 ps against +6.30 ps on the third build),,,2.9,0,,,

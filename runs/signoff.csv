@@ -13,15 +13,15 @@ band_engine,synth_cells,71742
 band_engine,timed_endpoints,48904
 band_engine,wire_length_um,412864
 rtsa,bench_spectrum_cycles,256
-rtsa,cell_area_um2,6743.25
-rtsa,core_area_um2,386378
-rtsa,die_area_um2,387803
+rtsa,cell_area_um2,6995.15
+rtsa,core_area_um2,355055
+rtsa,die_area_um2,356403
 rtsa,excepted_endpoints,344
 rtsa,exceptions,14
-rtsa,hold_slack_ns,-0.00987
+rtsa,hold_slack_ns,0.009943
 rtsa,max_delays_ns,0.943
 rtsa,period_ns,0.943
-rtsa,setup_slack_ns,-0.050181
-rtsa,synth_cells,27683
-rtsa,timed_endpoints,27868
-rtsa,wire_length_um,562766
+rtsa,setup_slack_ns,0.005886
+rtsa,synth_cells,28163
+rtsa,timed_endpoints,29788
+rtsa,wire_length_um,528629

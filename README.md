@@ -10,26 +10,25 @@ spectrogram lines and persistence counts out, and holds the AHB-Lite registers
 that load the tables. The partition is hardened once and placed once per band
 on an L-shaped top outline.
 
-![rtsa routed, six bands](runs/img/rtsa_rebuilt.png)
+![rtsa routed, six bands](runs/img/rtsa_third_build.png)
 
-The design is not signed off. The partition is: both levels were built a
-third time from an empty build folder (`runs/clock_leaf_and_last_repair.rst`),
-and the partition's sign-off run on its final database, after the clock leaf
-stage that splits slow leaves by place (`7_11_clock`), is SIGNOFF PASS
-(setup +8.5 ps at SS, hold +8.6 ps at FF, clock-pin slew 49.9 ps at TT
-against 60 ps, size 68,277 cells against 78,000, VDD 0.65% and VSS 0.76%
-drop; drc on the deck's 61 sampled windows of 304). The top of that build
-had not reached GDS when these records were written: its figures below are
-from the previous build (`runs/rebuild.rst`), whose third top sign-off run
-missed setup by 9.1 ps on one endpoint and the transition limit on one pin
-(121.9 ps), passed hold, clocks, lvs, rtl and equivalence, and had not
-reported drc; its repair round's routing left 316 router violations. On
-the third build the same round routed clean (0 violations), and the new last
-repair stage on the routed top (`6_4_last`) repairs what the round's own
-extraction still shows (setup -8.45 ps on one endpoint, hold under its
-10 ps margin on 34); its first run was in detailed routing when these
-records were written. `make signoff` has not been run in one piece. See
-the open items and `signoff/pending`.
+The partition is signed off and the top is not, only because of the top's
+power and ir checks. Both levels were built a third time from an empty
+build folder (`runs/clock_leaf_and_last_repair.rst`, `runs/top_signoff.rst`).
+The partition's sign-off run on its final database is SIGNOFF PASS (setup
++8.5 ps at SS, hold +8.6 ps at FF, clock-pin slew 49.9 ps at TT against
+60 ps, 68,277 cells against 78,000, VDD 0.65% and VSS 0.76% drop; drc on
+the deck's 61 sampled windows of 304). The top's sign-off run on its final
+database is SIGNOFF OPEN: 27 checks pass, among them slack (setup +5.9 ps,
+hold +9.9 ps), electrical, clocks, lvs, routing, levels and drc (on 729 of
+3,645 windows). power and ir stay open, because the locked top limits give
+the powers of the five SRAMs (`power.macro_mw`), and the SRAMs lie inside
+the hardened partition and not in the top's layout. The project's IR script
+stands in (1.30% on each rail with the partition's share, against 3.0%).
+Flat timing misses hold on input ports, whose budgets it counts from a
+reference that the flat netlist moves, and by 0.5 ps at the slow corner on
+one crossing from band 5 to the top. `make signoff` has not been run in one
+piece from an empty build folder. See the open items and `signoff/pending`.
 
 ## RTL freeze
 
@@ -46,11 +45,11 @@ hold, with 5% OCV and 30 ps setup / 5 ps hold uncertainty. The SRAM Liberty is
 typical only, so every figure on a macro path is an estimate, and the top is
 timed with the routed partition's Liberty views, so its figures across a
 partition pin are estimates too (flat timing below shows how far).
-The partition's rows come from the third build and its sign-off run in
-`runs/clock_leaf_and_last_repair.rst`; the top's from the previous build and
-sign-off runs in `runs/rebuild.rst`, whose third top sign-off run had not
-finished its drc and levels checks when those records were written. The bench, coverage and mutant rows come from earlier runs named in the
-last column.
+The rows come from the third build from an empty build folder: the
+partition's sign-off run in `runs/clock_leaf_and_last_repair.rst`, the
+top's sign-off run (the fourth, `--record`) and the own checks in
+`runs/top_signoff.rst`. The bench, coverage and mutant rows come from those
+two sign-off runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -61,25 +60,27 @@ last column.
 | partition clock-pin slew, typical | 60 ps | 49.9 ps, 0 of 11,850 pins over; 68.5 ps on 5 pins before the clock leaf stage split two leaves by place, 81.1 ps with its first version (far half of the sinks moved) | same run; `flow/band_engine/clock_fix.tcl` |
 | partition port registers from the mean clock | within sign-off's skew rule | passes; 23.9 ps at the slow corner (limit 47.15 ps) | same run |
 | partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix), and the clock leaf stage's 5 nets (7_11_clock) | `runs/clock_leaf_and_last_repair.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo) | partition sign-off run (SIGNOFF PASS) of `runs/clock_leaf_and_last_repair.rst` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo); project script on the extraction: 0.56% and 0.60% (estimate) | partition sign-off run (SIGNOFF PASS) of `runs/clock_leaf_and_last_repair.rst`; `make measure-ir`, `runs/top_signoff.rst` |
 | partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass (drc on 61 of 304 windows), as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, slack and clocks; power 110.1 mW (estimate: typical-only SRAM views) | same run |
-| top setup and hold WNS, routed, after the repair round | not negative | setup **-9.1 ps at SS on 1 of 14,681 endpoints** (a seam register launched behind five tree balance buffers); hold passes at every corner in both modes | third top sign-off run (partial), `runs/rebuild.rst` |
-| top max data transition | 120 ps | **1 pin at 121.9 ps** at SS (`wire2528/A`); passes at TT and FF | third top sign-off run (partial) |
-| top clock-pin slew and port registers | 60 ps; skew rule | pass at every corner (clocks 16 of 16); the repair round's port balance took the port registers from -67.5..+25.4 ps to -29.6..+24.8 ps of the mean at SS | third top sign-off run (partial); 6_4_eco log |
-| top global route overflow | none | 0; setup -2.1 ps and hold +6.3 ps after the repair on the global routes | `runs/rebuild.rst`, 6_3_grt |
-| top detailed route | no violations | previous build: **316** after the repair round on the routed top (6_4_eco; 6_4_route before it clean in 43 min); third build: 6_4_route and 6_4_eco clean (0 violations); the last repair stage 6_4_last, which also routes again every net that the round's report names, was routing when these records were written | `runs/rebuild.rst`; `runs/clock_leaf_and_last_repair.rst` |
-| top LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass | third top sign-off run (partial) |
-| top DRC and routing | clean | routing passes (5 of 5 items; the router's 316 markers are not among its items); drc had not reported when these records were written; the second run (first placement) passed drc on 792 of 3,960 windows | third top sign-off run (partial); `runs/rtsa_route.rst` |
-| top static IR drop | 2.0% (3% with the partition's) | project script, estimate: 0.66% VDD, 0.68% VSS at the top; 1.15% and 1.19% with the partition's (partition 0.49% and 0.51% by the same script); sign-off's ir stops on the locked macro powers | `make measure` on the final databases of `runs/rebuild.rst` |
-| flat timing, routed netlists, slow corner | not negative | setup -9.1 ps (the top's own seam path; +68.6 ps across the boundary); hold across the boundary -2.4 ps at both corners; the flat top's worst hold, -74.5 ps (slow) and -29.7 ps (fast) on input ports, comes from the port budgets' mean clock arrival, which the flat netlist takes over the partitions' registers too | `make flat-timing` on the final netlists of `runs/rebuild.rst` |
+| top setup and hold WNS, routed | not negative | setup +5.9 ps at SS (a seam register pair), hold +9.9 ps, passes at every corner in both modes; the worst hold at SS, +15.7 ps, is band 5's `psd_code[12]` pin to `u_spectrogram/lane_captured[5][12]` | top sign-off run (SIGNOFF OPEN, 27 passed), `runs/top_signoff.rst` |
+| top max data transition | 120 ps | passes at every corner in both modes; worst 89.9 ps (`wire5104/A`, SS) | same run |
+| top clock-pin slew and port registers | 60 ps; skew rule | clocks 16 of 16 pass: worst clock pin 43.0 ps at TT; port registers at most 28.8 ps from the mean at SS (limit 47.15 ps) | same run |
+| top insertion delay and skew (the project's measure) | reported | top registers 797.3 to 892.3 ps (mean 844.7 ps, skew 95.0 ps) at SS on the extraction; the partitions' registers 731.7 to 755.8 ps; skew over both 160.5 ps | `make measure-clock`, `runs/top_signoff.rst` |
+| utilization on the L outline | reported | top 66.2% of the L-shaped core with the partitions, 7.6% outside them; partition 59.5% | same |
+| top global route overflow | none | 0; setup -2.1 ps and hold +6.3 ps after the repair on the global routes | `runs/clock_leaf_and_last_repair.rst`, 6_3_grt |
+| top detailed route | no violations | 0 after 6_4_route, after the repair round 6_4_eco and after the last repair 6_4_last; routing passes (5 of 5) | `runs/clock_leaf_and_last_repair.rst`; top sign-off run |
+| top LVS, equivalence, rtl, crossings, gate-level simulation, mutants, levels | clean | pass | top sign-off run |
+| top DRC | clean | passes on the deck's 729 of 3,645 windows (912,551 markers in 18 rules that stock blocks also break are not judged) | top sign-off run |
+| top power and static IR drop | 2.0% (3% with the partition's) | sign-off's power and ir stay open on the locked macro powers; project script, estimate: 0.74% VDD, 0.70% VSS at the top, 1.30% on each rail with the partition's | `make measure-ir` on the extraction, `runs/top_signoff.rst` |
+| flat timing, routed netlists | not negative | setup +5.9 ps (slow); hold across the boundary **-0.5 ps at SS** (+1.2 ps at FF) on band 5's `psd_code[12]` to `lane_captured[5][12]`, which the top's run passes at +15.7 ps through the partition's view; inside the partition +11.4 ps (SS) and +8.6 ps (FF); the flat top's input ports **-76.2 ps (SS) and -32.3 ps (FF)**, from a reference register that the flat netlist moves | `make flat-timing`, `runs/top_signoff.rst` |
 | cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
-| SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure` on the final databases of `runs/rebuild.rst` |
-| rev B repairs against 4% of instances | 4% of the partition's instances (3,312 of 82,822) | 4 (slew misses at 90 ps; hold at FF +8.6 ps at rev A, +3.6 ps at rev B's uncertainty); REV B MARGIN PASS; the top's half not run on this build | `scripts/rev_b_margin.tcl` on the final partition of `runs/clock_leaf_and_last_repair.rst` |
-| spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | `signoff run --only bench`, 461cc5d |
-| benches | at most 12 runs, under 40 s | partition 8 runs, 2.6 s; top 6 runs, 21 to 29 s with the machine loaded | `signoff run --only bench`, 461cc5d |
-| coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | `signoff run --only coverage`, 461cc5d |
-| mutants | 26 of 30 and 14 of 20 caught | partition 30/30 and 19/20; top 28/30 and 18/20 | `signoff run --only mutants`, 461cc5d |
+| SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure-slvt`, `runs/top_signoff.rst` |
+| rev B repairs against 4% of instances | 4% of each level's instances | partition 4 of 3,312 (slew misses at 90 ps; hold at FF +8.6 ps at rev A, +3.6 ps at rev B's uncertainty); top 0 of 1,959 (hold +9.9 ps, +4.9 ps at rev B); REV B MARGIN PASS at both levels; hierarchical, so the flat crossing above is not in it | `make rev-b-margin`, `runs/top_signoff.rst` |
+| spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | both sign-off runs (bench) |
+| benches | at most 12 runs, under 40 s | partition 8 runs; top 6 runs | both sign-off runs (bench) |
+| coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | both sign-off runs (coverage) |
+| mutants | 26 of 30 and 14 of 20 caught | partition 30/30 and 20/20; top 28/30 and 18/20 (survivors in the open items) | both sign-off runs (mutants) |
 
 ## Using the repository
 
@@ -91,7 +92,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
-| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level (the partition's beside the top's repair stages on the routed top, the top's beside the project's own checks below); it takes hours and runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level (the partition's beside the top's repair stages on the routed top, the top's beside the project's own checks below); from an empty build folder about six hours of stages and 1.5 hours of sign-off, so it runs outside CI |
 | `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, a repair round on the routed database, GDS and its routed views |
 | `make views-placed-band_engine`, `make views-tree-band_engine` | views of the placed partition and of its repaired tree, with which the top is placed and then taken through its trees and routing while the partition routes |
 | `make place-rtsa`, `make route-rtsa` | the top through placement with its scan chains, and on to GDS |
@@ -124,32 +125,35 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
-- The partition's clock-pin slew: five register clock pins are over 60 ps,
-  the worst on the leaf `clknet_split_16` at 68.5 ps at the typical corner against 60 ps. The
-  leaf was split off in the first repair round on the routed partition on
-  estimated wires; a BUFx24 drives eight registers and the stage-3 delay
-  line's two 25 fF clock pins. Swapping the leaf drivers to SLVT gained
-  1.4 ps only. The flow's new stage `7_11_clock` times the typical corner on
-  the routed partition's extraction and sizes up or splits the leaves over
-  55 ps; its dry run on the final database splits this leaf and
-  `clknet_split_15` (62.2 ps). It has not been routed or signed off, and the
-  top's views will change with it.
-- The top: its third sign-off run (on the build of `runs/rebuild.rst`)
-  misses setup by 9.1 ps on one seam register pair, launched late behind
-  five balance buffers of the tree stage, and the transition limit on one
-  pin (121.9 ps at SS); its repair round's routing ended with 316
-  violations (mostly M1 and M2 spacing and shorts), which a route fix stage
-  like the partition's 7_10_fix would route again. The second run, on the
-  first placement, had missed setup by 50.2 ps on 33 endpoints, hold by
-  9.9 ps and the transition limit on 41 pins.
+- The top's power and ir checks: the locked top limits give the SRAMs'
+  powers (`power.macro_mw`), but the SRAMs lie inside the partition, so
+  sign-off's power and ir stop at the top and its run is SIGNOFF OPEN. The
+  limit would name no macro, or the partition. The project's IR script
+  stands in (`make measure-ir`).
+- Flat timing: one crossing from band 5 (`psd_code[12]`) to the top's
+  `lane_captured[5][12]` misses hold by 0.5 ps at SS flat, and passes by
+  15.7 ps in the top's run through the partition's timing view. It is not
+  in the rev B margin count, which is hierarchical, and is the first item
+  for rev B's hold ECO. The flat top's input-port hold misses come from the
+  port budgets' reference register, which the flat netlist moves.
+- `make signoff` has not been run in one piece from an empty build folder.
+  Its stages take about six hours here with the detailed routes in turn (two
+  need more than 47 GB), and its sign-off runs about 1.5 hours more. A run
+  from a clean checkout was stopped after an hour (`runs/top_signoff.rst`).
+- `flow/rtsa/global_place.tcl` removes all 1,723 synthesis buffers, not the
+  seven on tie cells that it names: `remove_buffers` takes its one list
+  argument as a single name that is not found. It also sorts instance
+  handles, whose text is an address. The top's tree repair stage did not
+  repeat exactly from a clean checkout (one more cell mirrored, hold +2.86
+  against +6.30 ps at global route). Both need a new top build to correct.
 - The repair rounds on routed databases stop in detailed routing on
   `DRT-1231` (a scan flop's SE pin without an access point, on a net that
   the round did not touch); the stage destroys that flop's wires and routes
-  again from the start, which costs a whole routing each time (two retries
-  in the partition's second round, one at the top).
-- The locked top limits give the SRAMs' powers (`power.macro_mw`), but the
-  SRAMs lie inside the partition, so sign-off's power and ir checks stop at
-  the top. The project's IR script stands in.
+  again from the start, which costs a whole routing each time. Every repair
+  stage's routing takes the router's full passes, 16 to 63 minutes.
+- `flow/rtsa/eco_last.tcl` and `flow/band_engine/clock_fix.tcl` repeat
+  blocks of the other repair stages; merging them changes every repair
+  stage's inputs, so it waits for a build that changes them anyway.
 - The partition places at 75,356 cells against the plan's 28,000, because the
   exact twiddle and correction multipliers at one sample per cycle hold most
   of it. Six bands (54 SRAMs) give 487,257 cells against the mission's
@@ -160,5 +164,14 @@ The main ones are:
 - Global routing at the top names M8 and M9 with no capacity, because with M7
   as its top layer the router also blocked M7 over the partitions. The cause
   is not understood.
-- Four mutants survive at the top and one in the partition; their reasons are
-  in the commit that answered the others (461cc5d).
+- Four mutants survive at the top, above its limits (28 of 30 and 18 of 20
+  caught): bit 7 of the clear value in `band_reorder_exchange.sv:30`, the
+  correction table RAM's enable stuck at 1 (`band_table_ram.sv:12`), and
+  the resets of `first_line` in `band_row.sv:99` and of `fetch_valid` in
+  `band_persist.sv:179`. The last two drop only the reset of registers that
+  reload each cycle from logic that the reset clears (`first_line`, four
+  deep, from `power_first`; `fetch_valid` from `fetch`, which needs
+  `pending`), so a bench sees them only through a reset shorter than that
+  depth. This is reasoning from the RTL, not a proof, and no better test
+  has been written yet for any of the four. The partition's bench catches
+  all 30 and 20.
