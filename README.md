@@ -172,6 +172,9 @@ The main ones are:
   reload each cycle from logic that the reset clears (`first_line`, four
   deep, from `power_first`; `fetch_valid` from `fetch`, which needs
   `pending`), so a bench sees them only through a reset shorter than that
-  depth. This is reasoning from the RTL, not a proof, and no better test
-  has been written yet for any of the four. The partition's bench catches
+  depth. The first acts only in the cycle of a clear, which
+  `band_reorder.sv:46` raises in reset or when a line's first token comes
+  with the position count away from zero (a restart in mid-line), and then
+  sends one false hit out. This is reasoning from the RTL, not a proof, and
+  no better test has been written yet for any of the four. The partition's bench catches
   all 30 and 20.
