@@ -176,6 +176,30 @@ completed read).
     rtsa: instances 48989, budget 1959; hold at fast rev A +9.9 ps, rev B +4.9 ps;
           0 slew misses at 90 ps; 0 repairs of 1959: REV B MARGIN PASS
 
+make signoff on the built tree
+------------------------------
+
+``make signoff THREADS=8`` in the main checkout, on the third build's
+databases, 05:10 to 07:13 UTC (2 h 3 min). Its make steps found every stage
+up to date, so this shows the script running through its sign-off and check
+steps, not a build from empty. Its summary (``build/signoff_run/results``)::
+
+    pass route_band 0 s
+    pass route_rtsa 1 s
+    pass signoff_band_engine 1342 s
+    fail measure 1524 s        (flat-timing: flat hold -32.3 ps at the fast corner)
+    pass sims 1429 s
+    pass rev_b_margin 296 s
+    pass signoff_rtsa 6047 s   (drc 6,033 s at -j 8 beside the own checks)
+    SIGNOFF PASS band_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rtsa (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+    6 passed, 1 failed
+
+Both sign-off runs repeat the figures of the runs above (the partition's of
+``runs/clock_leaf_and_last_repair.rst``); this time the top's record check
+also ran and passed, comparing its 13 figures with ``runs/signoff.csv``.
+The own checks repeat the figures of the section above.
+
 make signoff from a clean checkout (stopped)
 --------------------------------------------
 
@@ -208,8 +232,8 @@ above), and from the third build's stage times it would have reached the
 top's sign-off run at about 09:30 and ended past 10:30, after the session's
 landing time. The stages of a whole build take about six hours here, the
 detailed routes in turn (third build: 20:33 to 02:28), and the two sign-off
-runs about another 1.5 hours, so ``make signoff`` has still not run in one
-piece.
+runs about another two hours (above), so ``make signoff`` has still not run
+in one piece from an empty build folder.
 
 The top's stages do not repeat exactly from a fresh checkout: the first
 difference is in the tree repair stage (6_2_repair, flow/rtsa/clock_repair.tcl),

@@ -92,7 +92,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
-| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level (the partition's beside the top's repair stages on the routed top, the top's beside the project's own checks below); from an empty build folder about six hours of stages and 1.5 hours of sign-off, so it runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level (the partition's beside the top's repair stages on the routed top, the top's beside the project's own checks below); from an empty build folder about six hours of stages, then two hours of sign-off runs and own checks (2 h 3 min on a built tree, `runs/top_signoff.rst`), so it runs outside CI |
 | `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, a repair round on the routed database, GDS and its routed views |
 | `make views-placed-band_engine`, `make views-tree-band_engine` | views of the placed partition and of its repaired tree, with which the top is placed and then taken through its trees and routing while the partition routes |
 | `make place-rtsa`, `make route-rtsa` | the top through placement with its scan chains, and on to GDS |
@@ -138,7 +138,8 @@ The main ones are:
   port budgets' reference register, which the flat netlist moves.
 - `make signoff` has not been run in one piece from an empty build folder.
   Its stages take about six hours here with the detailed routes in turn (two
-  need more than 47 GB), and its sign-off runs about 1.5 hours more. A run
+  need more than 47 GB), and its sign-off runs and own checks two hours
+  more (2 h 3 min on the built tree, where it ran through). A run
   from a clean checkout was stopped after an hour (`runs/top_signoff.rst`).
 - `flow/rtsa/global_place.tcl` removes all 1,723 synthesis buffers, not the
   seven on tie cells that it names: `remove_buffers` takes its one list
