@@ -31,9 +31,11 @@ SPEF, netlist and GDS 02:26, the final report 02:28. Excerpt of
     worst hold path at fast: +6.4 ps, scan_in[12] -> g_seam[2].u_seam/u_wait/stage[0][159] (SI)
 
 The hold figure at the slow corner (-5.6 ps) is the flow report's own
-reading, with the SDC's 5 ps hold uncertainty; sign-off below reads hold
-at every corner and passes, and the project's targets take hold at the fast
-corner.
+reading, with the SDC's 5 ps hold uncertainty, in one session with all
+three corners and the partition's three views loaded. Sign-off below, one
+corner at a time, reads +15.7 ps at SS. The path behind the flow's figure
+was not printed and the 21 ps gap was not traced; the flat run reads -0.5 ps
+at SS on the worst crossing (below).
 
 .. image:: img/rtsa_third_build.png
 
