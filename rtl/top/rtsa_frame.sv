@@ -21,6 +21,8 @@ module rtsa_frame #(
   output logic [15:0]          offgrid
 );
 
+  localparam logic [9:0] QUIET_CYCLES = 10'd768;
+
   logic                 strobe_q;
   logic                 trig_q;
   logic                 started;
@@ -30,7 +32,7 @@ module rtsa_frame #(
   logic                 off_grid_strobe;
   logic [NUM_BANDS-1:0] up_merge;
   logic [NUM_BANDS-1:0] lo_owned;
-  logic [1:0]           idle_boundaries [NUM_BANDS];
+  logic [9:0]           idle_cycles [NUM_BANDS];
 
   // Register the notch inputs
   always_ff @(posedge clk) begin
@@ -113,18 +115,24 @@ module rtsa_frame #(
   end
 
   // Track bands quiet for table writes
+  // The last frame that reads a band's tables for a shown or accumulated
+  // frame starts no later than the cycle in which the band's enable falls. It
+  // lasts at most 256 cycles, and its last table read, a correction read for
+  // its last slot, comes less than 350 cycles after its end. A band is quiet
+  // once its enable has been 0 for QUIET_CYCLES cycles, or since the reset;
+  // restarts do not shorten the wait, and an enable of 1 starts it again.
   for (genvar band = 0; band < NUM_BANDS; band++) begin : g_quiet
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        idle_boundaries[band] <= 2'd0;
+        idle_cycles[band] <= QUIET_CYCLES;
       end else if (enable[band]) begin
-        idle_boundaries[band] <= 2'd0;
-      end else if (start_now && idle_boundaries[band] != 2'd2) begin
-        idle_boundaries[band] <= idle_boundaries[band] + 2'd1;
+        idle_cycles[band] <= 10'd0;
+      end else if (idle_cycles[band] != QUIET_CYCLES) begin
+        idle_cycles[band] <= idle_cycles[band] + 10'd1;
       end
     end
 
-    assign quiet[band] = !enable[band] && (!started || idle_boundaries[band] == 2'd2);
+    assign quiet[band] = !enable[band] && idle_cycles[band] == QUIET_CYCLES;
   end
 
 endmodule
