@@ -47,6 +47,7 @@ module rtsa #(
   // Core reset
   logic core_reset_n;
   logic reset_delayed_n;
+  logic late_reset_n;
 
   // Band samples
   logic [24:0] port_sample [8];
@@ -145,13 +146,22 @@ module rtsa #(
   assign scan_out = 16'd0;
 
   // Reset
+  // The partitions take the reset four edges after core_reset_n (this
+  // pipeline, the two stages of the distribution and their input register),
+  // and their output registers clear one edge later. The spectrogram unit,
+  // which takes the partitions' power codes, is held in reset six edges
+  // longer, so that it leaves reset after every partition output has been
+  // cleared, whatever the length of the reset. The readout unit stores only
+  // words that it has requested since its reset, and the seams hold no state.
   rtsa_reset #(
-    .DEPTH (1)
+    .DEPTH (1),
+    .HOLD  (6)
   ) u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
     .core_reset_n (core_reset_n),
-    .band_reset_n (reset_delayed_n)
+    .band_reset_n (reset_delayed_n),
+    .late_reset_n (late_reset_n)
   );
 
   // Band inputs
@@ -284,7 +294,7 @@ module rtsa #(
     .NUM_BANDS (NUM_BANDS)
   ) u_spectrogram (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (late_reset_n),
     .psd_valid    (psd_valid),
     .psd_first    (psd_first),
     .psd_show     (psd_show),
