@@ -80,7 +80,7 @@ $(RTSA)/4_scan.odb: $(call rtsa_sums,flow/rtsa/scan.tcl) $(RTSA)/3_pdn.odb $(RTS
 	$(rtsa_stage)
 $(RTSA)/5_1_gpl.odb: $(call rtsa_sums,flow/rtsa/global_place.tcl) $(RTSA)/4_scan.odb $(RTSA_COMMON)
 	$(rtsa_stage)
-$(RTSA)/5_2_chains.odb: $(call rtsa_sums,flow/rtsa/scan_chains.tcl) $(RTSA)/5_1_gpl.odb $(RTSA_BAND_DB) $(RTSA_COMMON)
+$(RTSA)/5_2_chains.odb: $(call rtsa_sums,flow/rtsa/scan_chains.tcl flow/rtsa/scan_groups.tcl) $(RTSA)/5_1_gpl.odb $(RTSA_BAND_DB) $(RTSA_COMMON)
 	$(rtsa_stage)
 $(RTSA)/5_3_repair.odb: $(call rtsa_sums,flow/rtsa/repair.tcl) $(RTSA)/5_2_chains.odb $(RTSA_COMMON)
 	$(rtsa_stage)

@@ -217,22 +217,26 @@ set segments [lsort -real -decreasing -index 3 $segments]
 
 # chains and their members
 # One chain is kept for the hclk flops and the others are clk chains. Every
-# partition chain is whole, so the farthest segments are paired and the nearest
-# ones stand alone and take the top's clk flops.
+# partition chain is whole: the farthest segments go in the larger groups, and
+# the groups with the fewest segments take the top's clk flops
+# (flow/rtsa/scan_groups.tcl).
+source flow/rtsa/scan_groups.tcl
 set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
 set clk_chains [expr {$chain_count - 1}]
-set single_count [expr {2 * $clk_chains - [llength $segments]}]
-if {$single_count < 0 || $single_count > $clk_chains} {
-  error "[llength $segments] partition chains do not fit $clk_chains clk chains"
-}
-set pair_count [expr {$clk_chains - $single_count}]
+lassign [scan_groups $segments $clk_chains] groups takers
 set chains {}
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-  lappend chains [list [list segment {*}[lindex $segments [expr {2 * $pair}]]] [list segment {*}[lindex $segments [expr {2 * $pair + 1}]]]]
+set singles {}
+for {set group 0} {$group < [llength $groups]} {incr group} {
+  set members [lindex $groups $group]
+  if {$group in $takers} {
+    lappend singles $members
+  } else {
+    lappend chains [lmap segment $members {list segment {*}$segment}]
+  }
 }
-set singles [lrange $segments [expr {2 * $pair_count}] end]
+puts "[llength $segments] partition chains on $clk_chains clk chains: [llength $chains] without top flops, [llength $singles] with them"
 
-# Cut the top's clk flops in serpentine order into one run for each single segment.
+# Cut the top's clk flops in serpentine order into one run for each group that takes them.
 set top_units [serpentine_units [dict get $domains clk] 10.0]
 set run_count [llength $singles]
 set run_length [expr {([llength $top_units] + $run_count - 1) / $run_count}]
@@ -241,26 +245,27 @@ for {set run 0} {$run < $run_count} {incr run} {
   lappend runs [lrange $top_units [expr {$run * $run_length}] [expr {($run + 1) * $run_length - 1}]]
 }
 
-# Give each run to the nearest free segment, and turn the run so that it ends nearest that segment.
+# Give each run to the free group whose first segment is nearest, and turn the run so that it ends nearest that segment.
 foreach run $runs {
   set middle [location_of [lindex $run [expr {[llength $run] / 2}] 0]]
   set best 0
   set best_distance 1e30
   for {set choice 0} {$choice < [llength $singles]} {incr choice} {
-    lassign [lindex $singles $choice] inst index
+    lassign [lindex $singles $choice 0] inst index
     set pin_distance [distance [location_of [$inst findITerm "scan_in\[$index\]"]] $middle]
     if {$pin_distance < $best_distance} {
       set best $choice
       set best_distance $pin_distance
     }
   }
-  set segment [lindex $singles $best]
+  set members [lindex $singles $best]
   set singles [lreplace $singles $best $best]
+  set segment [lindex $members 0]
   set pin_at [location_of [[lindex $segment 0] findITerm "scan_in\[[lindex $segment 1]\]"]]
   if {[distance [location_of [lindex $run 0 0]] $pin_at] < [distance [location_of [lindex $run end end]] $pin_at]} {
     set run [lreverse $run]
   }
-  lappend chains [list [list flops {*}[concat {*}$run]] [list segment {*}$segment]]
+  lappend chains [list [list flops {*}[concat {*}$run]] {*}[lmap segment $members {list segment {*}$segment}]]
 }
 
 # The hclk chain ends on a unit, so never on a first stage.
