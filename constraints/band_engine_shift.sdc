@@ -8,8 +8,9 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
 
-# Scan enable is held high for the whole shift, so only chain paths are timed.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is an input with the shift budget below, so its paths to the SE
+# pin of every scan flip-flop and to the test enable of every clock gate are
+# timed, with the chain and functional paths beside them.
 
 # design rules
 set_max_transition 120 [current_design]

@@ -50,6 +50,12 @@ set_output_delay {*}$core -min 0 [get_ports {pers_tvalid pers_tdata* pers_tlast}
 # The functional mode is the one with scan_en at 0, so the enable is held there.
 # The shift mode times the enable tree and the chains.
 set_case_analysis 0 [get_ports scan_en]
+# The flow frees scan_en where it repairs hold, and the enable then has the
+# same minimum as in shift mode, on the clock of each domain's flops.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 # The chain ports carry nothing in this mode and get a nominal 100 ps outside,
 # on the clock of each chain's flops: chain 15 holds the hclk flops.
 set chain_budget 100

@@ -10,10 +10,6 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold 5 [get_clocks hclk]
 
-# shift enable
-# Holds every scan flop on its scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # slew limit and derates
 set_max_transition 120 [current_design]
 set_timing_derate -early -cell_delay 0.95
@@ -48,6 +44,20 @@ set_input_delay {*}$core -max 2000 [get_ports {band*_sample trig_gate frame_stro
 set_input_delay {*}$core -min 0 [get_ports {band*_sample trig_gate frame_strobe sgram_credit pers_tready}]
 set_output_delay {*}$core -max 2000 [get_ports {sgram_valid sgram_data* pers_tvalid pers_tdata* pers_tlast}]
 set_output_delay {*}$core -min 0 [get_ports {sgram_valid sgram_data* pers_tvalid pers_tdata* pers_tlast}]
+
+# scan enable, south edge
+# scan_en reaches the flops and clock gates of both domains, so it has the
+# shift budget on each clock, and its paths to the SE pins and test enables
+# are timed for setup and hold.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# Each budget applies to its own clock's flops only: the clocks have no fixed
+# phase, and the hclk flops are timed from the hclk budget above.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# The clk flops are timed from the clk budget above, for the same reason.
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # core reset
 # rst_n is asynchronous and enters a two-stage synchronizer. Its path to the
