@@ -16,34 +16,11 @@ set_routing_layers -signal [join $routing_layers -]
 # Synthesis buffers a constant at a module's output, so a tie cell in the
 # register block reached the AHB front end through one BUFx2 with 0.87 ns of
 # transition at the second top sign-off run; repair_tie_fanout splits only the
-# tie cell's own loads, so those buffers go first. Buffers that drive a port
-# stay, since the scan outputs are reconnected when the chains are stitched.
+# tie cell's own loads, so the buffers go first. Every synthesis buffer is
+# removed, as in ORFS's floorplan stage, and the resizer buffers again where
+# the placed design needs it.
 set block [ord::get_db_block]
-set tie_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set cell [$load getInst]
-      if {[$load isInputSignal] && [regexp {^BUF} [[$cell getMaster] getName]]} {
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
-            lappend tie_buffers [$cell getName]
-          }
-        }
-      }
-    }
-  }
-}
-puts "== [llength $tie_buffers] buffers on tie cells removed: [join $tie_buffers {, }]"
-if {$tie_buffers ne {}} {
-  remove_buffers [get_cells $tie_buffers]
-}
+remove_buffers
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
@@ -78,11 +55,14 @@ foreach port_name {sgram_credit} {
   }
   set port_box [[$block findBTerm $port_name] getBBox]
   set x [expr {[$port_box xMin] - int(8 * $dbu)}]
-  foreach inst [lsort -unique $moved] {
+  # by name, so that the order does not follow the handles' addresses
+  set moved_names [lsort -unique [lmap inst $moved {$inst getName}]]
+  foreach name $moved_names {
+    set inst [$block findInst $name]
     $inst setLocation $x [$port_box yMin]
     lappend anchored $inst
   }
-  puts "== moved [join [lmap inst [lsort -unique $moved] {$inst getName}] {, }] beside port $port_name"
+  puts "== moved [join $moved_names {, }] beside port $port_name"
 }
 
 # partition port register move
