@@ -68,12 +68,8 @@ output_ns = [0.0, 1.8]
 [routing]
 top_layer = "M7"
 
-[power.macro_mw]
-fakeram_256x64 = 3.0
-fakeram7_256x32 = 1.5
-fakeregfile_128x64 = 1.5
-fakeregfile_64x64 = 1.5
-fakeregfile_32x46 = 1.5
+# The SRAMs lie inside band_engine, whose limits give their powers; each copy of
+# the partition counts at the top with its own sign-off run's power.
 
 [[goal]]
 figure = "bench_spectrum_cycles"
