@@ -12,33 +12,40 @@ floorplan, clocks and budgets in the RTSA engine plan.
 Hand-off views
 --------------
 
-Each level is delivered with the views below. The top's netlist instantiates
-``band_engine`` as a cell, so you need the partition's views wherever you use
-the top's.
+Each level is delivered with the views below. ``make route-band_engine`` and
+``make route-rtsa`` write them under ``build/band_engine/`` and
+``build/rtsa/``. The top's netlist instantiates ``band_engine`` as a cell, so
+you need the partition's views wherever you use the top's. Only rev A is
+built. Rev B, the ECO revision for hold and transition, is not built, so its
+views and the rev A-to-B delta of touched instances and hold-buffer area are
+not delivered.
 
-=============  ==========================================  ==========================================
-view           ``rtsa``                                    ``band_engine``
-=============  ==========================================  ==========================================
-GDS            layout, partitions referenced as cells      layout
-LEF            abstract of the L outline and its pins      abstract of the rectangle and its pins
-Liberty        timing view, slow and fast corner           timing view, slow and fast corner
-netlist        Verilog, partitions as instances            Verilog
-SPEF           parasitics of the top's own nets            parasitics
-SDC            ``constraints/rtsa_func.sdc``,              ``constraints/band_engine_func.sdc``,
-               ``constraints/rtsa_shift.sdc``              ``constraints/band_engine_shift.sdc``
-=============  ==========================================  ==========================================
+=========  ============================================  =====================================
+view       ``rtsa``                                      ``band_engine``
+=========  ============================================  =====================================
+GDS        ``final/6_final.gds``, with the partition's   ``final/6_final.gds``
+           layout merged in
+DEF        ``final/6_final.def``, partitions as placed   ``final/6_final.def``
+           instances
+LEF        none                                          ``views/band_engine.lef``, abstract
+                                                         of the rectangle and its pins
+Liberty    none                                          ``views/band_engine_slow.lib``,
+                                                         ``band_engine_fast.lib`` and
+                                                         ``band_engine_typical.lib``
+netlist    ``final/6_final.v``, partitions as instances  ``final/6_final.v``
+SPEF       ``final/6_final.spef``, the top's own nets    ``final/6_final.spef``
+SDC        ``constraints/rtsa_func.sdc``,                ``constraints/band_engine_func.sdc``,
+           ``constraints/rtsa_shift.sdc``                ``constraints/band_engine_shift.sdc``
+=========  ============================================  =====================================
 
-The physical flow currently reaches placement at both levels. What it builds
-today is listed here, and nothing else should be taken as delivered:
-
-* the synthesized and the placed netlist of each level,
-* the SDC of each level for the ``func`` and ``shift`` modes,
-* a LEF abstract and a Liberty timing view of the placed partition, which the
-  top's flow reads in place of the partition.
-
-GDS and SPEF need a routed layout and are not built yet. The partition's
-Liberty view rests on placement without routed wires and on the macros'
-typical-only timing models. Its delays are therefore estimates.
+The top has no LEF abstract and no Liberty view, so you place it from its DEF
+and time it from its netlist and SPEF with the partition's views. The kit's
+SRAM macros have no layout, so they are empty cells in both GDS files. The
+netlists leave out fill, tap and decap cells. The kit has one set of
+extraction rules, so each SPEF serves every corner. The partition's Liberty
+views are written from its final database and SPEF, one corner at a time. They
+rest on the macros' typical-only timing models, so their delays on macro paths
+are estimates.
 
 Pin order
 ---------
@@ -60,9 +67,9 @@ south               ``pers_*`` and ``ahb_*`` with ``hclk`` and ``hresetn``, ``rs
 
 ``band6_sample`` and ``band7_sample`` have pins for every band count. Below
 eight bands the unused ones are not read, and you may tie them. The order along
-each edge and the exact positions are those of the LEF abstract of each
-level. The partition's pin
-sides are given in the plan's Floorplan section.
+each edge and the exact positions are those of the top's DEF and of the
+partition's LEF abstract. The partition's pin sides are given in the plan's
+Floorplan section.
 
 The input and output delays that the block assumes at its ports are listed in
 the plan's Budgets section. Your side of each port must meet them.
@@ -173,10 +180,13 @@ is disabled, its neighbours keep their own overlap bins.
 A typical start is as follows:
 
 1. Release ``hresetn`` and ``rst_n``.
-2. Write the window and correction tables of every band, the seam weights,
+2. Wait until 64 core cycles after the first ``clk`` edge at which ``rst_n``
+   is sampled high. Core-side registers and tables may answer ERROR before
+   then.
+3. Write the window and correction tables of every band, the seam weights,
    ``ROW_REF``, ``ROW_SCL``, ``PMODE`` and ``DECIM``.
-3. Set ``ENABLE`` for the bands in use.
-4. Give the first ``frame_strobe`` on the lane grid.
+4. Set ``ENABLE`` for the bands in use.
+5. Give the first ``frame_strobe`` on the lane grid.
 
 Power
 -----
@@ -189,13 +199,13 @@ the bumps is outside that budget.
 What has been checked
 ---------------------
 
-The partition is taken through its clock tree, routing, a repair round on the
-routed database, extraction, GDS and its timing views, and ``signoff run`` has
-been run on it. The top is taken through its clock trees and routing with the
-partition's views. The run records in ``runs/`` say which checks passed, which
-failed, and which have not been run. The macros have typical-only timing
-models, and the top is timed with the partition's views, so every figure on a
-macro path or across a partition pin is an estimate.
+Both levels are taken through their clock trees, routing, repair rounds on the
+routed database, extraction and GDS, the partition also to its timing views
+and abstract, and ``signoff run`` has been run at both levels. The run records
+in ``runs/`` say which checks passed, which failed, and which have not been
+run. The macros have typical-only timing models, and the top is timed with the
+partition's views, so every figure on a macro path or across a partition pin
+is an estimate.
 
 The testbenches compare the outputs of each level with the project's
 reference model. The runs that cover the design review are listed in the

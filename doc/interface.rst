@@ -246,7 +246,10 @@ Resets
 ``rst_n`` is synchronized by two flip-flops. Let e0 be the first edge at which
 ``rst_n`` is sampled high. Every core-side input (``band<i>_sample``,
 ``trig_gate``, ``frame_strobe``, ``sgram_credit``, ``pers_tready``) is taken
-from edge e0 + 2 on, and ignored before. ``sgram_valid``, ``pers_tvalid`` and ``pers_tlast`` are 0 from the third edge
+from edge e0 + 2 on, and ignored before. Core-side registers and tables go on
+answering ERROR for some cycles after e0 and have stopped by edge e0 + 64. A
+core-side transfer whose address phase is sampled at an ``hclk`` edge after
+edge e0 + 64 is served. ``sgram_valid``, ``pers_tvalid`` and ``pers_tlast`` are 0 from the third edge
 at which ``rst_n`` is sampled low until the first line or word after the
 reset.
 
@@ -298,14 +301,20 @@ address             name     access  fields                                   re
 
 Registers from 0x0010 up are core-side. Tables read as 0. Where requests meet:
 
-* An access to a core-side register or table while the core is in reset gets
-  ERROR. A core-side transfer pending when the core enters reset completes with
-  ERROR and is never performed after the reset.
+* An access to a core-side register or table while the core is in reset, or
+  after it before the core side answers again (see Resets), gets ERROR. A
+  core-side transfer pending when the core enters reset completes with ERROR
+  and is never performed after the reset. A transfer that the core performed
+  before it entered reset may still complete with OKAY within three ``hclk``
+  cycles of the third edge at which ``rst_n`` is sampled low. The reset then
+  acts on it as on any earlier write, so a register returns to its reset value
+  and no readout pass follows a start.
 * A table write to band ``i`` while the band is not quiet (see frame
   validity) gets ERROR and is not performed.
 * ``ENABLE``, ``ROW_REF``, ``ROW_SCL`` and the flags take effect at the next
-  frame boundary. ``WEIGHT``, ``PMODE`` and ``DECIM`` take effect at once, so a
-  spectrum or merged frame in progress may see both values.
+  frame boundary. ``WEIGHT`` and ``PMODE`` take effect at once, so a merged
+  frame or a readout pass in progress may see both values. ``DECIM`` acts
+  through the decimation phase (see Spectrogram).
 * A write of 1 to ``READOUT`` while a pass is busy is ignored. A pass started
   while the bands still clear their counts after a core reset reads busy and
   sends its first word only after the clear has finished. The bands write their
@@ -324,8 +333,10 @@ the reserved code 0xFFFF where the bin is not owned, the frame is not shown or
 ``i >= NUM_BANDS``.
 
 A decimation phase counts every output frame of band 0's slot stream (shown or
-not). It is 0 after a core reset, and after each output frame it steps to
-phase + 1, or back to 0 where phase + 1 is ``D`` or more. A frame is sent when
+not). It is 0 after a core reset. At slot 0 of output frame f, the phase of
+frame f + 1 is set to phase + 1, or to 0 where phase + 1 is ``D`` or more,
+with the ``D`` in effect in that cycle. A ``DECIM`` write during frame f
+therefore first decides the phase of frame f + 2. A frame is sent when
 the phase is 0 at its slot 0 and the credit count is at least 256 (one
 spectrum) then.
 Otherwise it is skipped whole. While ``D`` stays the same, frame ``f`` after a
@@ -335,10 +346,10 @@ cycle with ``sgram_credit`` high returns one. The count starts at
 controller must buffer 512 lines (two spectra). It is reset with ``rst_n`` and
 returns credits only for lines received after the reset.
 
-A credit always returns after its line. With ``D`` = 1 and every credit
-returned within 256 cycles of its line, at most 256 lines are outstanding at
-any slot 0, so every spectrum is sent and sent spectra follow each other every
-256 cycles. A buffer of only 256 lines would skip every second spectrum.
+A credit always returns after its line. With ``D`` = 1 and the credit for the
+line sent in cycle n returned (``sgram_credit`` high) in cycle n + 255 or
+earlier, every spectrum is sent and sent spectra follow each other every 256
+cycles. A buffer of only 256 lines would skip every second spectrum.
 
 Persistence readout
 ~~~~~~~~~~~~~~~~~~~
@@ -347,6 +358,9 @@ A pass (started through ``READOUT``) reads every band ``0 .. NUM_BANDS-1`` in
 turn. For each band it sends 1024 words in the order column 0..127, row group
 0..7, each word holding rows ``8 g .. 8 g + 7`` of the column with row
 ``8 g + j`` in byte ``j``. ``pers_tlast`` marks the last word of each band.
+``READOUT`` reads busy from the write that starts a pass until the last word of
+the last band is taken on ``pers_*``, however long ``pers_tready`` holds words
+back.
 Words follow the AXI4-Stream rules (``pers_tdata`` and ``pers_tlast`` hold
 while ``pers_tvalid`` is high and ``pers_tready`` low). After a word is read it
 is written back as ``PMODE`` says. A word read while accumulation goes on

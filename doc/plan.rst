@@ -238,8 +238,9 @@ The credit for a line can only come back after the line, so a buffer of 256
 lines could never start the spectrum that directly follows a sent one, and at
 ``D`` = 1 the port would deliver one spectrum every 512 cycles. The memory
 controller's line buffer is therefore 512 lines (``SGRAM_CREDITS``), while a
-spectrum still starts only when the count covers its 256 lines. With credits
-returned within 256 cycles of their lines, every spectrum is sent.
+spectrum still starts only when the count covers its 256 lines. With the
+credit for the line sent in cycle *n* returned in cycle *n* + 255 or earlier,
+every spectrum is sent.
 
 ``trig_gate`` is taken with the first sample of each frame and travels with
 the frame as its accumulate flag, so the gate decides which frames enter
@@ -559,9 +560,11 @@ the flip-flop chains of the FFT delay lines and the reorder network have
 little logic between registers, so every such path that rev A leaves with
 less than 5 ps of hold slack would need another cell in rev B. Rev A is
 therefore repaired towards 10 ps of hold margin beyond its own 5 ps
-uncertainty and towards 90 ps of data transition, and its routed databases
-are timed against the rev B limits before rev A is frozen, so that the
-repairs left for rev B are counted against the 4%, 2 um and 8% limits.
+uncertainty and towards 90 ps of data transition. Before rev A is frozen, each
+routed level is timed alone at rev B's hold uncertainty at the fast corner
+and at its transition limit, and the misses are counted against the 4% limit.
+That count leaves out hold at the slow corner, hold across the partition
+boundary, the 8% and 2 um limits and setup after the repairs.
 
 SLVT
 ~~~~

@@ -12,9 +12,11 @@ on an L-shaped top outline.
 
 ![rtsa routed, six bands](runs/img/rtsa_third_build.png)
 
-The partition is signed off and the top is not, only because of the top's
-power and ir checks. Both levels were built a third time from an empty
-build folder (`runs/clock_leaf_and_last_repair.rst`, `runs/top_signoff.rst`).
+Rev A of the partition is signed off and rev A of the top is not, only
+because of the top's power and ir checks. Rev B, the ECO revision for hold
+and transition, is not built, and the top has no LEF or Liberty view. Both
+levels were built a third time from an empty build folder
+(`runs/clock_leaf_and_last_repair.rst`, `runs/top_signoff.rst`).
 The partition's sign-off run on its final database is SIGNOFF PASS (setup
 +8.5 ps at SS, hold +8.6 ps at FF, clock-pin slew 49.9 ps at TT against
 60 ps, 68,277 cells against 78,000, VDD 0.65% and VSS 0.76% drop; drc on
@@ -76,7 +78,7 @@ two sign-off runs.
 | cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
 | SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure-slvt`, `runs/top_signoff.rst` |
-| rev B repairs against 4% of instances | 4% of each level's instances | partition 4 of 3,312 (slew misses at 90 ps; hold at FF +8.6 ps at rev A, +3.6 ps at rev B's uncertainty); top 0 of 1,959 (hold +9.9 ps, +4.9 ps at rev B); REV B MARGIN PASS at both levels; hierarchical, so the flat crossing above is not in it | `make rev-b-margin`, `runs/top_signoff.rst` |
+| rev B, an ECO on the routed rev A | hold uncertainty 10 ps at SS and FF, transition 90 ps, hold buffers under 8% of cell area, at most 4% of instances touched, moves of at most 2 um, setup not negative in every mode | **not built**. The margin check times rev A's final databases, each level alone, for hold at FF only and for transition. Partition: hold +3.6 ps at 10 ps, 4 slew misses at 90 ps, so at least 4 repairs of the 3,312 allowed. Top: hold +4.9 ps, 0 slew misses, 0 of 1,959. It leaves out hold at SS and across the partition boundary (the flat crossing above, -0.5 ps at SS at 5 ps, is about -5.5 ps at 10 ps), the hold-buffer area, the moves and setup after the repairs | `make rev-b-margin`, `runs/top_signoff.rst` |
 | spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | both sign-off runs (bench) |
 | benches | at most 12 runs, under 40 s | partition 8 runs; top 6 runs | both sign-off runs (bench) |
 | coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | both sign-off runs (coverage) |
@@ -99,7 +101,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 | `make check`, `make early` | the floorplan and placement checks, and `signoff run --early` |
 | `make measure` | SLVT share, utilization and clock figures on the L outline, IR drop split by level, and flat timing across the hierarchy |
 | `make sims` | the scan shift simulation of every chain and the four-state simulations |
-| `make rev-b-margin` | the routed rev A databases timed at rev B's hold uncertainty and transition limit, with the repairs counted against 4% of the instances |
+| `make rev-b-margin` | each routed rev A database timed alone at rev B's hold uncertainty (fast corner only) and transition limit, with one repair a miss counted against 4% of the instances |
 | `make measure-bad`, `make sims-bad`, `make rev-b-margin-bad`, `make check-abstract-bad` | each own check on its planted bad input, where it must fail |
 | `signoff run signoff/band_engine.toml --only bench` | one sign-off check group while working |
 
@@ -125,6 +127,11 @@ project's sign-off. The project needs `signoff` but does not contain it.
 `signoff/pending` lists every item that is known to be open, with its figure.
 The main ones are:
 
+- Rev B is not built at either level: there is no ECO stage, no `eco/`
+  folder and no rev B sign-off configuration with a `[frozen]` table, so no
+  rev B GDS or abstracts and no rev A-to-B delta of touched instances and
+  hold-buffer area. The top has no LEF abstract or Liberty view at either
+  revision, because the build writes them for the partition only.
 - The top's power and ir checks: the locked top limits give the SRAMs'
   powers (`power.macro_mw`), but the SRAMs lie inside the partition, so
   sign-off's power and ir stop at the top and its run is SIGNOFF OPEN. The
