@@ -172,8 +172,8 @@ wait states, because each access crosses to the core clock.
 
 A table can only be written while its band is quiet. You can load every table
 after a core reset and before the first strobe. To reload one band later,
-clear its bit in ``ENABLE``, wait 768 core cycles, write the tables, and set
-the bit again. A write to a band that is not quiet gets an ERROR response and is
+clear its bit in ``ENABLE``, wait at least 769 core cycles, write the tables,
+and set the bit again. A write to a band that is not quiet gets an ERROR response and is
 not performed. The frames around each enable change are dropped. While the band
 is disabled, its neighbours keep their own overlap bins.
 

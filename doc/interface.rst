@@ -161,11 +161,10 @@ its hits may be counted only in part, because the restart reaches the reorder
 network while that frame's tokens are in it.
 
 Tables are read every cycle, so a table write to band ``i`` is performed only
-while the band is quiet: ``ENABLE[i]`` has been 0 for at least 768 core
+while the band is quiet: ``ENABLE[i]`` has been 0 for more than 768 core
 cycles, or ever since the core reset. Restarts do not shorten the wait, and
-setting ``ENABLE[i]`` to 1 ends the band's quiet at once and starts the count
-of 768 cycles again from the next clearing of the bit. Otherwise the write
-gets ERROR.
+setting ``ENABLE[i]`` to 1 ends the band's quiet at once and starts the wait
+again from the next clearing of the bit. Otherwise the write gets ERROR.
 
 Persistence
 ~~~~~~~~~~~

@@ -561,14 +561,73 @@ def test_table_write_needs_a_quiet_band():
     engine = engine_with_unity_tables(num_bands=2, enable=0b11)
     address = TABLES + 0x800 + 4 * 5
     assert engine.write(address, 1) == ERROR
-    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b01)])
-    assert engine.write(address, 1) == ERROR
-    engine.run_frame([QUIET, QUIET])
-    assert engine.write(address, 1) == ERROR
-    engine.run_frame([QUIET, QUIET])
-    assert engine.write(address, 0x1234) == OKAY
+    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b01, 60), (address, 1)])
+    for _ in range(2):
+        engine.run_frame([QUIET, QUIET], events=[(address, 1)])
+    with pytest.raises(ModelError):
+        engine.run_frame([QUIET, QUIET], events=[(address, 1)])
+    assert engine.window[1][5] == UNITY_WINDOW[5]
+    engine.run_frame([QUIET, QUIET], events=[(address, 0x1234, 200)])
     assert engine.window[1][5] == 0x1234
+    assert engine.write(address, 0x5678) == OKAY
+    assert engine.window[1][5] == 0x5678
     assert engine.write(TABLES + 4, 1) == ERROR
+
+
+def test_restarts_do_not_shorten_the_quiet_wait():
+    engine = engine_with_unity_tables(num_bands=2, enable=0b11)
+    address = TABLES + 0x800 + 0x400 + 4 * 7
+    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b01, 60)])
+    for _ in range(30):
+        engine.run_frame([QUIET[:8], QUIET[:8]])
+    engine.run_frame([QUIET, QUIET], events=[(address, 3)])
+    assert engine.correction[1][7] == UNITY_GAIN[7]
+    assert not engine.quiet(1, (300, 300))
+    assert engine.quiet(1, (400, 400))
+
+
+def test_enable_of_one_starts_the_quiet_wait_again():
+    engine = engine_with_unity_tables(num_bands=2, enable=0b11)
+    address = TABLES + 0x800 + 0x400 + 4 * 8
+    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b01, 60)])
+    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b01)])
+    engine.run_frame([QUIET, QUIET])
+    engine.run_frame([QUIET, QUIET], events=[(address, 9, 200)])
+    assert engine.correction[1][8] == 9
+    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b11, 10)])
+    engine.run_frame([QUIET, QUIET], events=[(ENABLE, 0b01, 250)])
+    for _ in range(2):
+        engine.run_frame([QUIET, QUIET])
+    engine.run_frame([QUIET, QUIET], events=[(address, 10, 1)])
+    assert engine.correction[1][8] == 9
+
+
+def test_quiet_wait_while_frames_are_stopped():
+    engine = Engine(2)
+    address = TABLES + 0x400 + 4 * 9
+    assert engine.write(address, 5) == OKAY
+    assert engine.write(ENABLE, 0b10) == OKAY
+    assert engine.write(address, 6) == OKAY
+    assert engine.write(ENABLE, 0b11) == OKAY
+    assert engine.write(address, 6) == ERROR
+    assert engine.write(ENABLE, 0b10) == OKAY
+    with pytest.raises(ModelError):
+        engine.write(address, 6)
+    engine.wait(top.QUIET_CYCLES)
+    assert engine.write(address, 7) == OKAY
+    for spacing, response in (((763, 764), ERROR), ((768, 768), ERROR), ((769, 769), OKAY),
+                              ((772, 773), OKAY)):
+        engine.write(ENABLE, 0b11)
+        engine.write(ENABLE, 0b10)
+        assert engine.write(address, spacing[1], after=spacing) == response
+    engine.write(ENABLE, 0b11)
+    engine.write(ENABLE, 0b10)
+    with pytest.raises(ModelError):
+        engine.write(address, 8, after=(768, 769))
+    assert engine.correction[0][9] == 773
+    engine.run_frame([QUIET, QUIET])
+    with pytest.raises(ModelError):
+        engine.wait(1)
 
 
 def test_register_map():

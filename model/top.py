@@ -1,4 +1,6 @@
 # Engine frame model
+import math
+
 from model import band
 from model.band import COLUMNS, FRAME, GROUPS, OVERLAP, Partition
 from model.fixed import round_shift, sat
@@ -7,6 +9,8 @@ MAX_BANDS = 8
 SGRAM_CREDITS = 512
 SPECTRUM_LINES = 256
 RESERVED_CODE = 0xFFFF
+QUIET_CYCLES = 769
+WRITE_CYCLES = 64
 
 ID_VALUE = 0x52545341
 ENABLE = 0x0010
@@ -87,18 +91,33 @@ class Engine:
     off-grid strobe is given as an ("offgrid", n) event.
 
     events are what happens while the frame is input, in order: register or
-    table writes (address, data), ("credit", n) for n credit cycles and
-    ("offgrid", n). ENABLE, ROW_REF and ROW_SCL written there take effect at
-    the boundary that ends the frame, so the model knows at once whether the
-    frame is the last before a flag change. Writes between run_frame calls
-    act the same way, except that a flag change there is refused once
-    frames run, because the frame before has already been reported as
-    valid. WEIGHT, PMODE and DECIM written in events are used from the next
+    table writes (address, data) or (address, data, at), ("credit", n) for n
+    credit cycles and ("offgrid", n). ENABLE, ROW_REF and ROW_SCL written
+    there take effect at the boundary that ends the frame, so the model
+    knows at once whether the frame is the last before a flag change.
+    Writes between run_frame calls act the same way, except that a flag
+    change there is refused once frames run, because the frame before has
+    already been reported as valid. WEIGHT, PMODE and DECIM written in events are used from the next
     frame, and FrameResult.unsettled warns that the hardware may differ in
     the frames around the write.
 
     Set in_reset while rst_n holds the core in reset, so that core-side
     accesses get ERROR, and call core_reset for the effects of the reset.
+
+    Time is counted in core cycles, as far as the answer to a table write
+    needs it. A frame of n samples lasts n cycles and frames run back to
+    back. A write given in events lands in some cycle of its frame, no
+    earlier than the write before it, or, as (address, data, at), within
+    WRITE_CYCLES cycles of sample at. A write between run_frame calls lands
+    some time after the frame before it started. While no frames run (after
+    a core reset, before the first frame), each write lands some time after
+    the one before it, wait(cycles) says that at least that many cycles pass
+    first, and write(..., after=(low, high)) places a write exactly low to
+    high cycles after the write before it. A table write to band i is
+    performed when at least QUIET_CYCLES cycles lie between the landing of
+    the write that cleared ENABLE[i] and its own, and one whose bounds lie
+    on both sides of QUIET_CYCLES raises ModelError, since the hardware may
+    give either answer.
 
     Credits given with a frame are counted before its slot 0 is due. The
     hits of a frame are committed at the next frame start (as certain hits,
@@ -134,7 +153,9 @@ class Engine:
         self.decim_phase = 0
         self.started = False
         self.expected_flags = None
-        self.disabled_starts = [0] * self.num_bands
+        self.frame_length = None
+        self.landed = (0, 0)
+        self.disabled = [(math.inf, math.inf)] * self.num_bands
         self.readout_busy = False
         for partition in self.partitions:
             partition.reset()
@@ -147,12 +168,64 @@ class Engine:
         """Commit the hits of the last frame."""
         self._commit()
 
-    # Register access
-    def quiet(self, i):
-        if (self.enable >> i) & 1:
-            return False
-        return not self.started or self.disabled_starts[i] >= 2
+    # Time
+    def _advance(self, low, high):
+        """Move the time reference on by low to high cycles."""
+        self.disabled = [None if span is None else (span[0] + low, span[1] + high)
+                         for span in self.disabled]
 
+    def wait(self, cycles):
+        """Let at least cycles core cycles pass while no frames run."""
+        if self.frame_length is not None:
+            raise ModelError("a wait needs the frames stopped")
+        self._advance(cycles, math.inf)
+
+    def _land(self, at=None, after=None, between=False):
+        """Return the cycles after the time reference in which a write may land.
+
+        In frames the reference is the first sample of the current frame, and
+        a write between run_frame calls has no bound but the write before it.
+        While no frames run the reference moves to each write.
+        """
+        if self.frame_length is None:
+            self._advance(*(after or (0, math.inf)))
+            self.landed = (0, 0)
+            return self.landed
+        end = math.inf if between else self.frame_length - 1
+        if after is not None:
+            landing = (self.landed[0] + after[0], self.landed[1] + after[1])
+        elif at is not None:
+            landing = (max(at, self.landed[0]), min(at + WRITE_CYCLES, end))
+        else:
+            landing = (self.landed[0], end)
+        if landing[0] > landing[1]:
+            raise ValueError(f"a write at sample {at} cannot land after the write before it")
+        self.landed = landing
+        return landing
+
+    def quiet(self, i, landing=(0, 0)):
+        """Whether a table write to band i that lands in landing is performed."""
+        span = self.disabled[i]
+        if span is None:
+            return False
+        low = span[0] + landing[0]
+        high = span[1] + landing[1]
+        if low >= QUIET_CYCLES:
+            return True
+        if high < QUIET_CYCLES:
+            return False
+        raise ModelError(f"a table write to band {i} lands {low} to {high} cycles after its "
+                         f"enable fell, on both sides of {QUIET_CYCLES}")
+
+    def _fall(self, value, landing):
+        """Follow the enable bits through a write of ENABLE."""
+        for i in range(self.num_bands):
+            if (value >> i) & 1:
+                self.disabled[i] = None
+            elif self.disabled[i] is None:
+                self.disabled[i] = (-landing[1], -landing[0])
+
+    # Register access
     def _decode_table(self, address):
         offset = address - TABLES
         i = offset // TABLE_STRIDE
@@ -171,12 +244,16 @@ class Engine:
             return self._decode_table(address)[0] < self.num_bands
         return False
 
-    def write(self, address, data, size=2):
+    def write(self, address, data, size=2, after=None):
         """AHB write of ahb_hsize size; returns OKAY or ERROR.
 
         A write to a read-only register (ID, BANDS, STATUS) is ignored with
-        OKAY.
+        OKAY. after=(low, high) places the write low to high cycles after
+        the write before it.
         """
+        return self._write(address, data, size, self._land(after=after, between=True))
+
+    def _write(self, address, data, size, landing):
         if not self._legal(address, size):
             return ERROR
         if address < ENABLE:
@@ -185,11 +262,13 @@ class Engine:
             return ERROR
         if address >= TABLES:
             i, tables, index = self._decode_table(address)
-            if not self.quiet(i):
+            if not self.quiet(i, landing):
                 return ERROR
             tables[i][index] = data & 0xFFFFFFFF
         elif address == ENABLE:
-            self.enable = data & ((1 << self.num_bands) - 1)
+            value = data & ((1 << self.num_bands) - 1)
+            self._fall(value, landing)
+            self.enable = value
         elif address == ROW_REF:
             self.row_ref = data & 0xFFFF
         elif address == ROW_SCL:
@@ -250,14 +329,15 @@ class Engine:
         elif kind == "offgrid":
             self.offgrid = min(self.offgrid + event[1], 0xFFFF)
         else:
-            address, data = event
+            address, data = event[:2]
             if address == PMODE:
                 result.unsettled.add("pmode")
             elif address == DECIM:
                 result.unsettled.add("decim")
             elif WEIGHT <= address < WEIGHT + 4 * OVERLAP:
                 result.unsettled.add("weights")
-            self.write(address, data)
+            at = event[2] if len(event) > 2 else None
+            self._write(address, data, 2, self._land(at=at))
 
     # Frames
     def _inputs(self, samples_per_band, ovr_per_band):
@@ -308,8 +388,14 @@ class Engine:
         weights = list(self.weights)
         decim = self.decim or 1
         self.started = True
-        for i, (en, _, _) in enumerate(flags):
-            self.disabled_starts[i] = 0 if en else min(self.disabled_starts[i] + 1, 2)
+
+        # Move time to the first sample of the frame
+        if self.frame_length is None:
+            self._advance(0, math.inf)
+        else:
+            self._advance(self.frame_length, self.frame_length)
+        self.frame_length = length
+        self.landed = (0, 0)
 
         # Commit the hits of the frame before
         self._commit(certain=not cut)

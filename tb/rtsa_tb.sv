@@ -14,12 +14,15 @@ module rtsa_tb;
   localparam int RECORD_DEPTH = 4096;
   localparam int TABLE_DEPTH = MAX_BANDS * 2 * FRAME;
   localparam int FRAME_DEPTH = 1024;
-  localparam int SAMPLE_DEPTH = 16384;
-  localparam int LINE_DEPTH = 16384;
+  localparam int SAMPLE_DEPTH = 65536;
+  localparam int LINE_DEPTH = 65536;
   localparam int WORD_DEPTH = 32768;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int DECISION_WINDOW = 24;
   localparam int WATCHDOG_CYCLES = 260000;
+  localparam int QUIET_CYCLES = 769;
+  localparam int WRITE_CYCLES = 64;
+  localparam int HCLK_PS = 4000;
   localparam int PULSE_GAPS [8] = '{3, 5, 9, 14, 22, 31, 40, 57};
 
   // register map
@@ -48,6 +51,7 @@ module rtsa_tb;
   localparam int OP_TABLES = 12;
   localparam int OP_HFLIGHT = 13;
   localparam int OP_HTIMING = 14;
+  localparam int OP_QUIET = 15;
 
   // credit policies
   localparam int CREDIT_IMMEDIATE = 0;
@@ -258,6 +262,9 @@ module rtsa_tb;
   // clocks
   int clk_high_ps = 472;
   int clk_low_ps = 471;
+  realtime clk_rise_time = 0.0;
+  longint clk_rise_ps = 0;
+  longint hclk_count = 0;
 
   initial begin
     for (int band = 0; band < MAX_BANDS; band++)
@@ -271,14 +278,21 @@ module rtsa_tb;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     forever begin
       #(real'(clk_low_ps) / 1000.0) clk = 1'b1;
+
+      // Take $realtime through a variable, since a direct cast drops its ps here
+      clk_rise_time = $realtime;
+      clk_rise_ps = longint'(clk_rise_time * 1000.0);
       #(real'(clk_high_ps) / 1000.0) clk = 1'b0;
     end
   end
 
   initial begin
     #1.3;
-    forever #2.0 hclk = ~hclk;
+    forever #(real'(HCLK_PS) / 2000.0) hclk = ~hclk;
   end
+
+  always @(posedge hclk)
+    hclk_count++;
 
   // Draw bench noise
   function automatic logic [31:0] next_random();
@@ -1118,6 +1132,18 @@ module rtsa_tb;
         $display("[%0t ps] transfer in flight ended with ERROR after %0d wait states", $time,
                  attempts);
       repeat (low_cycles) clk_edge();
+    end else if (record[28]) begin
+      // drop rst_n 200 ps after an edge for exactly low_cycles edges
+      if (frame >= 0) begin
+        wait_position(frame, offset);
+        if (cycle != frame_start_edge[frame] + offset)
+          bench_fault($sformatf("reset at sample %0d of frame %0d came late", offset, frame));
+      end
+      #0.1 rst_n = 1'b0;
+      repeat (low_cycles) clk_edge();
+      #0.2 rst_n = 1'b1;
+      $display("[%0t ps] rst_n low for %0d edges from sample %0d of frame %0d", $time, low_cycles,
+               offset, frame);
     end else begin
       if (frame >= 0)
         wait_position(frame, offset);
@@ -1328,6 +1354,124 @@ module rtsa_tb;
     hclk_edge();
   endtask
 
+  // Time in ps past the last clk rising edge
+  function automatic int clk_phase(input longint time_ps);
+    longint period;
+    period = clk_low_ps + clk_high_ps;
+    return int'(((time_ps - clk_rise_ps) % period + period) % period);
+  endfunction
+
+  // Whether a launch some hclk periods after this phase comes within 3 ps of a clk edge
+  function automatic bit near_clk_edge(input int phase);
+    int period;
+    int launch;
+    period = clk_low_ps + clk_high_ps;
+    for (int delay = 0; delay <= 12; delay++) begin
+      launch = (phase + delay * HCLK_PS) % period;
+      if (launch < 3 || launch > period - 3)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Write a table N hclk periods after ENABLE[i] falls
+  // Both writes cross on one path, so the core takes the table write
+  // floor(N hclk / clk) cycles after ENABLE or one more, as the clk phase of
+  // the launch decides. Where the two straddle the limit, the probes spread
+  // over that phase, and one unknown phase offset must explain every answer.
+  task automatic quiet_probes(input logic [127:0] record);
+    int band;
+    int expect_mode;
+    int probes;
+    int spacing;
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [7:0] enable_on;
+    logic [7:0] enable_off;
+    int period;
+    int below;
+    int remainder;
+    int target;
+    int phase;
+    int phases [16];
+    bit okay [16];
+    longint fall_edge;
+    logic [31:0] unused;
+    bit error;
+    bit fits;
+    int okay_count;
+    string answered;
+    band = int'(record[6:4]);
+    expect_mode = int'(record[9:8]);
+    probes = int'(record[15:12]);
+    spacing = int'(record[31:16]);
+    address = record[63:32];
+    data = record[95:64];
+    enable_on = record[103:96];
+    enable_off = record[111:104];
+    period = clk_low_ps + clk_high_ps;
+    below = int'((longint'(spacing) * HCLK_PS) / period);
+    remainder = int'((longint'(spacing) * HCLK_PS) % period);
+    if (expect_mode == 2 && below != QUIET_CYCLES - 1)
+      bench_fault($sformatf("%0d hclk periods do not straddle %0d cycles", spacing, QUIET_CYCLES));
+    okay_count = 0;
+
+    for (int probe = 0; probe < probes; probe++) begin
+      expect_write(ADDRESS_ENABLE, 32'(enable_on), 1'b0);
+      repeat (8) hclk_edge();
+
+      // pick the next address phase near this probe's share of the clk phase
+      target = (2 * probe + 1) * period / (2 * probes);
+      forever begin
+        phase = clk_phase(longint'(hclk_edge_time * 1000.0) - 100 + HCLK_PS);
+        if (phase >= target - 8 && phase <= target + 8 && !near_clk_edge(phase)
+            && !near_clk_edge((phase + remainder) % period))
+          break;
+        hclk_edge();
+      end
+
+      // fall at hclk edge A, table write at A + N
+      fall_edge = hclk_count + 1;
+      expect_write(ADDRESS_ENABLE, 32'(enable_off), 1'b0);
+      while (hclk_count < fall_edge + spacing - 1)
+        hclk_edge();
+      if (hclk_count != fall_edge + spacing - 1)
+        bench_fault("the write of ENABLE took longer than the probe spacing");
+      ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+      phases[probe] = phase;
+      okay[probe] = !error;
+      okay_count += int'(!error);
+      $display("[%0t ps] band %0d: table write %0d hclk after ENABLE fell at clk phase %0d: %s",
+               $time, band, spacing, phase, error ? "ERROR" : "OKAY");
+      if (expect_mode != 2 && error != (expect_mode == 0))
+        fail($sformatf("table write to %h %0d or %0d cycles after ENABLE fell: %s", address,
+                       below, below + 1, error ? "ERROR" : "OKAY"));
+    end
+
+    // one offset of the launch phase must explain every answer
+    if (expect_mode == 2) begin
+      fits = 1'b0;
+      for (int offset = 0; offset < period && !fits; offset++) begin
+        fits = 1'b1;
+        for (int probe = 0; probe < probes; probe++)
+          if (okay[probe] != ((phases[probe] + offset) % period >= period - remainder))
+            fits = 1'b0;
+      end
+      if (!fits) begin
+        answered = "OKAY at the wrong phases";
+        if (okay_count == 0)
+          answered = "all ERROR";
+        else if (okay_count == probes)
+          answered = "all OKAY";
+        fail($sformatf("table writes %0d or %0d cycles after ENABLE fell do not split at %0d: %s",
+                       below, below + 1, QUIET_CYCLES, answered));
+      end
+      else
+        $display("[%0t ps] band %0d: table writes %0d or %0d cycles after ENABLE fell split at %0d",
+                 $time, band, below, below + 1, QUIET_CYCLES);
+    end
+  endtask
+
   // Play the records
   task automatic play();
     logic [127:0] record;
@@ -1366,6 +1510,11 @@ module rtsa_tb;
           if (record[127:112] != 0)
             wait_position(frame, int'(record[127:112]));
           expect_write(record[47:16], record[79:48], record[4], record[6] ? record[10:8] : 3'd2);
+          if (record[127:112] != 0
+              && cycle > frame_start_edge[frame] + longint'(record[127:112]) + WRITE_CYCLES)
+            bench_fault($sformatf("write to %h at sample %0d of frame %0d answered %0d cycles late",
+                                  record[47:16], record[127:112], frame,
+                                  cycle - frame_start_edge[frame] - record[127:112] - WRITE_CYCLES));
           if (record[5] && frame >= 0 && frame + 1 < frame_total && started_frames > frame + 1)
             bench_fault($sformatf("write to %h for frame %0d landed late", record[47:16], frame + 1));
         end
@@ -1387,6 +1536,7 @@ module rtsa_tb;
         OP_HRESET: fabric_reset(record, frame);
         OP_HFLIGHT: fabric_reset_in_write(record);
         OP_HTIMING: fabric_reset_timing();
+        OP_QUIET: quiet_probes(record);
         OP_TONE: begin
           tone_band = int'(record[7:4]);
           tone_bin = int'(record[15:8]);
@@ -1394,6 +1544,10 @@ module rtsa_tb;
         OP_WAIT: begin
           while (pass_active || pass_queue.size() != 0)
             hclk_edge();
+          if (record[31:16] != 0) begin
+            $display("[%0t ps] waiting %0d cycles", $time, record[31:16]);
+            repeat (int'(record[31:16])) clk_edge();
+          end
         end
         OP_HREADY: blocked_transfer(record);
         OP_TABLES: load_tables(record);

@@ -40,6 +40,7 @@ OP_CONFIG = 11
 OP_TABLES = 12
 OP_HFLIGHT = 13
 OP_HTIMING = 14
+OP_QUIET = 15
 
 # record kinds of the partition bench
 OP_BAND_FRAME = 1
@@ -54,6 +55,9 @@ OP_BAND_SUMS = 13
 
 CREDIT_DELAYED = 1
 CREDIT_HOLD = 2
+
+CLK_PS = 943
+HCLK_PS = 4000
 
 ADDRESS_ID = 0x0000
 ADDRESS_BANDS = 0x0004
@@ -176,8 +180,8 @@ class RecordingEngine(top.Engine):
         self.responses = []
         super().__init__(num_bands)
 
-    def write(self, address, data):
-        response = super().write(address, data)
+    def _write(self, address, data, size, landing):
+        response = super()._write(address, data, size, landing)
         self.responses.append(response)
         return response
 
@@ -248,6 +252,42 @@ class TopCase:
     def credit(self, policy, delay=0):
         self.records.append(OP_CREDIT | field(policy, 4, 2) | field(delay, 8, 8))
 
+    def delay(self, cycles):
+        """Let at least cycles core cycles pass while no frames run."""
+        self.engine.wait(cycles)
+        self.records.append(OP_WAIT | field(cycles, 16, 16))
+
+    def quiet_probes(self, band_index, spacing, probes, word, data, enable_on):
+        """Correction writes to band_index spacing hclk periods after its ENABLE bit falls.
+
+        Each probe sets the bit, clears it and writes the word, with no frames
+        running. Where the spacing may give either side of the limit in core
+        cycles, the bench judges the answers over the clk phase, and the write
+        must leave the word as it is.
+        """
+        below = spacing * HCLK_PS // CLK_PS
+        above = below + (spacing * HCLK_PS % CLK_PS != 0)
+        enable_off = enable_on & ~(1 << band_index)
+        address = top.TABLES + top.TABLE_STRIDE * band_index + top.CORR_OFFSET + 4 * word
+        answers = set()
+        for _ in range(probes):
+            self.engine.write(top.ENABLE, enable_on)
+            self.engine.write(top.ENABLE, enable_off)
+            try:
+                answers.add(self.engine.write(address, data, after=(below, above)))
+            except top.ModelError:
+                answers.add(None)
+        if len(answers) != 1:
+            raise ValueError(f"{self.name}: quiet probes with different answers")
+        answer = answers.pop()
+        if answer is None and self.engine.correction[band_index][word] != data:
+            raise ValueError(f"{self.name}: a probe on both sides of the limit must keep the word")
+        mode = 2 if answer is None else int(answer == top.OKAY)
+        self.records.append(OP_QUIET | field(band_index, 4, 3) | field(mode, 8, 2)
+                            | field(probes, 12, 4) | field(spacing, 16, 16)
+                            | field(address, 32, 32) | field(data, 64, 32)
+                            | field(enable_on, 96, 8) | field(enable_off, 104, 8))
+
     # One input frame with what happens during it
     def frame(self, signals=None, length=FRAME, strobe=False, offgrid=0, trig=False,
               trig_edge=0, steady=False, actions=()):
@@ -261,7 +301,8 @@ class TopCase:
         events = []
         for action in actions:
             if action[0] == "write":
-                events.append((action[1], action[2]))
+                at = action[3:4] if len(action) > 3 and action[3] else ()
+                events.append((action[1], action[2]) + tuple(at))
         if offgrid:
             if offgrid % 8 == 0 or offgrid >= length:
                 raise ValueError("an off-grid strobe needs an offset that is not a multiple of 8")
@@ -331,6 +372,8 @@ class TopCase:
                 self.records.append(OP_TONE | field(action[1], 4, 4) | field(action[2], 8, 8))
             elif kind == "wait":
                 self.records.append(OP_WAIT)
+            elif kind == "delay":
+                self.delay(action[1])
             elif kind == "hready":
                 self.records.append(OP_HREADY | field(action[1], 16, 32) | field(action[2], 48, 32))
             elif kind == "reset":
@@ -351,6 +394,13 @@ class TopCase:
                 self.quiet_check("a core reset")
                 self.engine.core_reset()
                 self.deferred = start_pass
+            elif kind == "short_reset":
+                # rst_n low for a few edges, from 200 ps after the edge of sample offset
+                offset, edges = action[1:3]
+                self.records.append(OP_RESET | field(offset, 4, 9) | field(edges, 13, 8)
+                                    | field(1, 28, 1))
+                self.quiet_check("a core reset")
+                self.engine.core_reset()
             elif kind == "hreset":
                 offset, cycles, address, flight_data, first_data, read = action[1:7]
                 self.records.append(OP_HRESET | field(offset, 4, 9) | field(cycles, 13, 8)
@@ -467,7 +517,8 @@ def case_workload():
                actions=[("write", top.ENABLE, ALL_BANDS & ~(1 << middle)),
                         ("write", top.DECIM, 3, 150)])
     case.frame(signal.next_frame(), trig=True, actions=[("write", corr + 4 * 100, new_words[100])])
-    case.frame(signal.next_frame(), trig=True)
+    for n in range(2):
+        case.frame(signal.next_frame(), trig=True)
     case.frame(signal.next_frame(), trig=True,
                actions=[("write", corr + 4 * b, new_words[b]) for b in range(96, 104)])
     case.frame(signal.next_frame(), trig=True, actions=[("write", top.ENABLE, ALL_BANDS),
@@ -507,7 +558,28 @@ def case_core_reset():
     rng = random.Random(12)
     signal = Signal(NUM_BANDS, 12, active=0x02)
     band_tones(signal, 2, rng)
-    standard_setup(case, 0x02, credit_delay=100)
+    standard_setup(case, 0x03, enable=0x02, credit_delay=100)
+
+    # Reset for three to five edges while band 0 gives slot 0 of its first
+    # frame, then wait with no strobe, in which no line may come and no credit
+    # may be spent.
+    sweep = Signal(NUM_BANDS, 16, active=0x01)
+    band_tones(sweep, 1, rng)
+    case.credit(CREDIT_HOLD)
+    for edges in (3, 4, 5):
+        for phase in range(60, 76):
+            case.setup_write(top.ENABLE, 0x01)
+            case.frame(sweep.next_frame(), strobe=True)
+            case.frame(sweep.next_frame(), actions=[("short_reset", phase, edges)])
+            case.delay(320)
+            case.setup_read(top.STATUS)
+
+    # registers after the last reset
+    case.credit(CREDIT_DELAYED, 100)
+    case.load_weights()
+    case.setup_write(top.ROW_REF, ROW_REF)
+    case.setup_write(top.ROW_SCL, ROW_SCALE)
+    case.setup_write(top.ENABLE, 0x02)
     for n in range(3):
         case.frame(signal.next_frame(), strobe=(n == 0), trig=True)
     case.frame(signal.next_frame(), actions=[("credit", CREDIT_HOLD, 0)])
@@ -620,6 +692,11 @@ def case_reset_in_flight():
     case.setup_reset(40, flight=(True, top.ROW_SCL, 0x0999), early=True)
     case.setup_read(top.ROW_SCL)
     case.setup_read(ADDRESS_ID)
+
+    # Write a table 767 or 768 cycles after ENABLE[2] falls, over the clk
+    # phase, where the band is not yet quiet. No frame reads the table, so the
+    # word written is of no account.
+    case.quiet_probes(2, 181, 5, 21, case.engine.correction[2][21], 0x04)
     return case
 
 
@@ -664,8 +741,17 @@ def case_ahb_errors():
     case.setup_read(top.TABLES + 4 * 5)
     case.setup_read(top.TABLES + 0x800 * 7 + 0x400 + 4 * 255)
 
+    # Wait for the bands enabled above to become quiet
+    case.delay(top.QUIET_CYCLES)
+
     # table loads to a quiet band, then refused while it runs
-    standard_setup(case, 0x01, enable=ALL_BANDS)
+    standard_setup(case, 0x03, enable=ALL_BANDS)
+
+    # table writes 763 or 764 and 772 or 773 cycles after ENABLE[0] falls
+    case.quiet_probes(0, 180, 2, 20, 0x00002000, ALL_BANDS)
+    case.quiet_probes(0, 182, 2, 22, 0x00002000, ALL_BANDS)
+    case.setup_write(top.ENABLE, ALL_BANDS)
+
     corr = top.TABLES + 0x400
     for n in range(3):
         case.frame(signal.next_frame(), strobe=(n == 0), actions=[
@@ -676,12 +762,45 @@ def case_ahb_errors():
     case.frame(signal.next_frame(), actions=[("write", corr + 4 * 40, 0x00004000)])
     case.frame(signal.next_frame(), actions=[("write", corr + 4 * 41, 0x00004000),
                                              ("write", top.TABLES + 4 * 3, 0x7FFF7FFF)])
+    case.frame(signal.next_frame())
     new_words = correction_table(5)
     case.frame(signal.next_frame(), actions=[("write", corr + 4 * b, new_words[b])
                                              for b in range(0, 256, 43)])
     case.frame(signal.next_frame(), actions=[("write", top.ENABLE, 1)])
     for n in range(3):
         case.frame(signal.next_frame())
+
+    # Disable band 1 while frame X runs and restart at sample 8 of X + 1, so that
+    # a correction write issued at once would meet the reads of shown frame X - 1.
+    pair = Signal(NUM_BANDS, 22, noise=400, active=0x03)
+    band_tones(pair, 2, rng)
+    corr = top.TABLES + top.TABLE_STRIDE + top.CORR_OFFSET
+    case.frame(pair.next_frame(), actions=[("write", top.ENABLE, 0x03)])
+    for n in range(3):
+        case.frame(pair.next_frame())
+    case.frame(pair.next_frame(), actions=[("write", top.ENABLE, 0x01, 60)])
+    case.frame(pair.next_frame(length=8), length=8)
+    case.frame(pair.next_frame(), strobe=True, actions=[("write", corr + 4 * 27, 0x00002000)])
+
+    # disable band 1 in a frame cut at sample 128, restart again at 136
+    case.frame(pair.next_frame(), actions=[("write", top.ENABLE, 0x03)])
+    for n in range(3):
+        case.frame(pair.next_frame())
+    case.frame(pair.next_frame(length=128), length=128,
+               actions=[("write", top.ENABLE, 0x01, 30)])
+    case.frame(pair.next_frame(length=8), length=8, strobe=True)
+    case.frame(pair.next_frame(), strobe=True,
+               actions=[("write", corr + 4 * 77, 0x00002000, 40)])
+
+    # reload once quiet, with a write of the same ENABLE in the wait
+    new_words = correction_table(7)
+    case.frame(pair.next_frame())
+    case.frame(pair.next_frame(), actions=[("write", top.ENABLE, 0x01)])
+    case.frame(pair.next_frame(), actions=[("write", corr + 4 * b, new_words[b])
+                                           for b in (100, 200)])
+    case.frame(pair.next_frame(), actions=[("write", top.ENABLE, 0x03)])
+    for n in range(3):
+        case.frame(pair.next_frame())
     return case
 
 
