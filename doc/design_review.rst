@@ -216,10 +216,14 @@ settles it.
        repair.
      - medium
      - Rev A is repaired towards 10 ps of hold margin and 90 ps of
-       transition, and its routed databases are timed against the rev B
-       limits before rev A is frozen.
-     - ``make rev-b-margin`` on the routed databases (hold misses and slew
-       misses at rev B's limits against 4% of the instances)
+       transition, and each routed level is timed alone at rev B's hold
+       uncertainty at the fast corner and at its transition limit before
+       rev A is frozen.
+     - ``make rev-b-margin`` on the routed databases (hold misses at the fast
+       corner and slew misses at rev B's limits against 4% of the
+       instances); hold at the slow corner and across the partition
+       boundary, the 8% and 2 um limits and setup after the repairs are not
+       in it
    * - 18
      - The plan does not say which frames ``trig_gate`` selects. A gate that
        rises in one frame and falls in the next accumulates one, both or
