@@ -53,11 +53,13 @@ set_input_delay {*}$core -max 2000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-# Each budget applies to its own clock's flops only: the clocks have no fixed
-# phase, and the hclk flops are timed from the hclk budget above.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-# The clk flops are timed from the clk budget above, for the same reason.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Each budget times its own clock's flops. Across the clocks, which have no
+# fixed phase, the enable is bounded to one shift period instead of the
+# crossing bound below, which the 2 ns budget alone would exceed, and hold is
+# left out as for every crossing.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# The same bound from the hclk budget to the clk flops.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # core reset
 # rst_n is asynchronous and enters a two-stage synchronizer. Its path to the
