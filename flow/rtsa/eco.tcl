@@ -25,7 +25,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -violators
-unset_case_analysis [get_ports scan_en]
 
 # Offer the router the layers of the global route stage.
 set_routing_layers -signal M2-M9 -clock M4-M7
@@ -44,6 +43,12 @@ balance_port_registers clk BUFx4_ASAP7_75t_L 30.0 15.0 30.0 20.0 {
   estimate_parasitics -placement
   read_extracted $spef {slow fast}
 }
+
+# Free scan_en after the balance
+# The balance counts the port registers of sign-off's functional mode, so
+# scan_en stays at 0 until here. With its input delay, every scan flop would
+# count as one.
+unset_case_analysis [get_ports scan_en]
 
 # clock leaf and tree slew
 # Sign-off holds the register clock-pin slew to 60 ps at the typical corner, so the leaves aim at 52 ps at the slow one. The tree's buffer inputs, loaded by the sized-up leaves, are held to 80 ps.
