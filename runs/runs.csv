@@ -65,3 +65,5 @@ third_build_top_signoff,rtsa,top sign-off run on the final database (SIGNOFF OPE
 third_build_flat,rtsa,flat timing on the final netlists at SS (hold -76.2 ps on input ports; -0.5 ps across the boundary; +1.2 ps across it at FF),5.9,0.0,-76.2,,,,
 clean_checkout_make_signoff,rtsa,make signoff from a clean checkout of bff2fba stopped after an hour (partition at 7_4_grt; top 6_3_grt hold +2.86 ps against +6.30 ps on the third build),,,2.9,0,,,
 make_signoff_built_tree,rtsa,make signoff on the built tree in 2 h 3 min (partition SIGNOFF PASS; top SIGNOFF OPEN on power and ir; measure fails on flat hold),5.9,0.0,9.9,,0,6995.1,
+mended_rtl_band_engine,band_engine,partition rebuilt from an empty build folder and signed off (SIGNOFF PASS: 28 passed; scan_en timed in shift mode; stages repeated the third build),8.5,0.0,8.6,,0,11898.5,71742
+mended_rtl_top_route,rtsa,top with the mended RTL through 6_4_route (0 violations); first repair round stopped on the port register balance over 6771 scan flops,-2.6,,7.3,0,0,,35385

@@ -4,13 +4,13 @@ band_engine,cell_area_um2,11898.5
 band_engine,core_area_um2,27132.4
 band_engine,die_area_um2,28108.3
 band_engine,excepted_endpoints,0
-band_engine,exceptions,2
+band_engine,exceptions,1
 band_engine,hold_slack_ns,0.008646
 band_engine,period_ns,0.943
 band_engine,power_mw,110.146
 band_engine,setup_slack_ns,0.008522
 band_engine,synth_cells,71742
-band_engine,timed_endpoints,48904
+band_engine,timed_endpoints,60755
 band_engine,wire_length_um,412864
 rtsa,bench_spectrum_cycles,256
 rtsa,cell_area_um2,6995.15

@@ -1,0 +1,154 @@
+Both levels built from an empty build folder with the mended top RTL
+=====================================================================
+
+The build folder was lost with the machine, and the top's RTL changed for
+two faults, so both levels were built again from an empty ``build/``:
+
+- ``rtl/top/rtsa_frame.sv`` (1ebf73a): a band is quiet for table writes once
+  its enable has been 0 for more than 768 cycles, or since the core reset.
+  Two frame starts of any kind let a correction write through while the last
+  shown frame's lines were still leaving, when restarts put both starts
+  within 8 cycles of the enable's fall.
+- ``rtl/top/rtsa.sv``, ``rtsa_reset.sv`` (136b8c5): the spectrogram unit is
+  held in reset six edges past ``core_reset_n``. With ``rst_n`` low for three
+  edges it left reset before the partitions entered theirs and sent 256 lines
+  from band 0's pre-reset pipeline with no strobe.
+- ``flow/rtsa/scan_chains.tcl`` with ``scan_groups.tcl`` (2eb3be4): the
+  partition chains are dealt into the 15 ``clk`` chains at any band count.
+  Six bands give the same grouping as before (9 pairs, 6 single chains with
+  the top's flops); eight bands would give 2 groups of three and 13 pairs.
+- ``constraints/*_shift.sdc`` (a58ebda, then the crossing bound below) time
+  ``scan_en`` in shift mode. ``rtsa_func.sdc`` gives the enable a minimum of
+  0 on both clocks for the flow's hold repair with ``scan_en`` free, and
+  ``flow/band_engine/views.tcl`` (77ac8fb) keeps its arcs in the partition's
+  timing view.
+- ``flow/rtsa/global_place.tcl`` (4abad1f) removes every synthesis buffer
+  outright (1,767 here) and sorts the moved credit cells by name.
+
+The partition's RTL, flow and functional SDC did not change. The stages ran
+as one ``make -j2 route-band_engine views-band_engine route-rtsa`` at
+``THREADS=8`` and ``ROUTE_THREADS=12`` on 15 cores and 47 GB, the detailed
+routes taking turns on the route lock.
+
+Partition
+---------
+
+Times are the database's write time on 23 December (UTC); synthesis started
+at 19:48.
+
+=================  =====  ==============================================================
+stage              done   result
+=================  =====  ==============================================================
+1_synth            19:51  as on the third build
+5_4_place          19:58
+6_2_repair         20:02
+7_2_route          20:30  0 violations
+7_3_eco            20:35  setup -12.06 ps, hold -4.92 ps before; +5.14 ps and +10.00 ps
+                          after (estimates), as on the third build
+7_5_route          21:12  0 violations
+7_7_eco            21:46  setup -14.30 ps, hold -8.21 ps before; +5.16 ps and +10.00 ps
+                          after
+7_9_eco            23:38  setup -26.40 ps, hold -12.72 ps before; +7.89 ps and +10.01 ps
+                          after; two DRT-1231 restarts (``product[21]``,
+                          ``first_rows[0][11]``) and 146 violations, as on the third build
+7_10_fix           23:54  the same 77 nets routed again: 0 violations
+7_11_clock         00:10  3 clock nets changed and routed again: 0 violations
+final, GDS, views  00:16
+=================  =====  ==============================================================
+
+Every figure that the stages print repeated the third build's
+(``runs/clock_leaf_and_last_repair.rst``) exactly.
+
+Partition sign-off run
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/band_engine.toml -j 4 --record`` on the final database,
+00:16 to 00:44 beside the top's first repair round::
+
+    PASS  slack        36 of 36 items passed, 436 s
+    PASS  clocks       10 of 10 items passed, 835 s
+    PASS  ir           2 of 2 items passed, 1064 s
+    PASS  drc          3 of 3 items passed, 1418 s
+            note: the deck ran on 61 of the die's 304 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1535 s
+    figures: ... power_mw=110.15 period_ns=0.943 setup_slack_ns=0.008522
+             hold_slack_ns=0.008646 timed_endpoints=60755 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS band_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With ``scan_en`` free in shift mode the timed endpoints rose from 48,904 to
+60,755 and the exceptions fell from 2 to 1 (the case analysis). The shift
+mode's worst setup is now an enable path, ``scan_en`` to
+``u_fft/u_twiddle3/...first_rows[0][4]/SE``, +3.18 ns against the 6 ns
+budget at SS. Its worst hold, +8.6 ps at FF and +11.4 ps at SS, is on data
+and chain paths as before. The partition's timing view now carries the
+enable's arcs (hold 173 to 183 ps, setup 313 to 336 ps at the slow corner).
+
+Top
+---
+
+=================  =====  ==============================================================
+stage              done   result
+=================  =====  ==============================================================
+1_synth            20:44  started after the partition's placed views
+5_2_chains         20:54  24 partition chains on 15 clk chains: 9 pairs (5,924 to 5,926
+                          flops), 6 with a run of 1,102 to 1,108 top flops (4,065 to 4,071);
+                          the hclk chain 93 flops
+5_4_place          20:58  35,385 cells
+6_2_repair         21:05  setup +1.67 ps, hold +6.82 ps with the tree views (2,223 hold
+                          buffers in two calls)
+6_3_grt            21:20  no overflow; setup -77.15 ps and hold -12.81 ps before the repair
+                          on the global routes, -2.63 ps and +7.25 ps after
+6_4_route          22:47  0 violations (58 min 55 s, peak 20.0 GB)
+=================  =====  ==============================================================
+
+First repair round on the routed top, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+6_4_eco started at 00:16 on the partition's final views. Its port register
+balance ran with ``scan_en`` free, and with the enable's new input delay in
+the functional SDC it took every scan flop for a port register::
+
+    == 6771 port registers
+    == port balance pass 0: port registers -52.9 to 56.5 ps from the mean (slow), 35 buffers
+    == port balance pass 3: port registers -30.0 to 54.8 ps from the mean (slow), 0 buffers
+
+The third build's round counted 420 and ended at -29.6 to +24.8 ps. The
+balance aimed at a set and a mean that sign-off's functional mode does not
+use, and left registers outside its 47.15 ps window. The round was stopped
+in its detailed route, and ``flow/rtsa/eco.tcl`` now frees ``scan_en`` after
+the balance (844a675). Before its repair the round read
+setup -13.64 ps and hold -35.74 ps on the extraction (third build: -12.36 ps
+and -29.14 ps); the hold figure includes the enable's paths for the first
+time. The round was started again at 00:46.
+
+Scan enable across the clocks
+-----------------------------
+
+The first form of the top's shift SDC cut the ``clk``-referenced enable from
+the ``hclk`` flops, and the reverse, with false paths. CI's early run on the
+placed top failed its constrained check::
+
+    FAIL  constrained  11 of 12 items passed, 46 s
+            fail crossings/shift: clk to hclk: no bound on the paths to
+            u_ahb/ahb_hrdata[0]$_SDFFE_PN0P_/SE, ... and 91 more; hclk to clk: no bound
+            on the paths to g_seam[0].u_seam/a_im[0]$_DFF_P_/SE, ... and 6670 more
+
+The two false paths became ``set_max_delay 10000 -ignore_clock_latency``
+through ``scan_en`` (one shift period, since the 2 ns budget alone exceeds
+the 943 ps crossing bound), with hold left out as for every crossing. The
+early run on the same database then passed (constrained 12 of 12).
+
+Open and weak points
+~~~~~~~~~~~~~~~~~~~~
+
+- The top's repair rounds on the routed top (6_4_eco, again from 00:46, and
+  6_4_last), fill, the final database, GDS and its sign-off run had not run
+  when this record was written; nor had the project's own checks on the new
+  top (measure, flat timing, scan shift, four-state, rev B margin). Its
+  power and ir on the new locked limits wait for that run.
+- The eight-band grouping was run in tclsh on 32 segments, not on an
+  eight-band layout.
+- The top's exact quiet limit cannot be probed by the bench at its clock
+  ratio (4,000 ps against 943 ps): the bench refuses writes 767 or 768 cycles
+  after the enable's fall and accepts them at 772 or 773, so an RTL limit
+  from 769 to 772 would pass.

@@ -12,25 +12,32 @@ on an L-shaped top outline.
 
 ![rtsa routed, six bands](runs/img/rtsa_third_build.png)
 
-Rev A of the partition is signed off and rev A of the top is not, only
-because of the top's power and ir checks. Rev B, the ECO revision for hold
-and transition, is not built, and the top has no LEF or Liberty view. Both
-levels were built a third time from an empty build folder
-(`runs/clock_leaf_and_last_repair.rst`, `runs/top_signoff.rst`).
-The partition's sign-off run on its final database is SIGNOFF PASS (setup
-+8.5 ps at SS, hold +8.6 ps at FF, clock-pin slew 49.9 ps at TT against
-60 ps, 68,277 cells against 78,000, VDD 0.65% and VSS 0.76% drop; drc on
-the deck's 61 sampled windows of 304). The top's sign-off run on its final
-database is SIGNOFF OPEN: 27 checks pass, among them slack (setup +5.9 ps,
-hold +9.9 ps), electrical, clocks, lvs, routing, levels and drc (on 729 of
-3,645 windows). power and ir stay open, because the locked top limits give
-the powers of the five SRAMs (`power.macro_mw`), and the SRAMs lie inside
-the hardened partition and not in the top's layout. The project's IR script
-stands in (1.30% on each rail with the partition's share, against 3.0%).
-Flat timing misses hold on input ports, whose budgets it counts from a
-reference that the flat netlist moves, and by 0.5 ps at the slow corner on
-one crossing from band 5 to the top. `make signoff` has not been run in one
-piece from an empty build folder. See the open items and `signoff/pending`.
+Rev A of the partition is signed off. The top is not: its RTL changed for
+two faults (the quiet rule for table writes and the spectrogram unit's reset
+after a short core reset), and its new layout had routed but had no sign-off
+run yet. Rev B, the ECO revision for hold and transition, is not built, and
+the top has no LEF or Liberty view.
+
+Both levels were built again from an empty build folder with the mended RTL
+and with `scan_en` timed in shift mode (`runs/mended_rtl_build.rst`). The
+partition's stages repeated the third build's figures exactly, and its
+sign-off run on the final database is SIGNOFF PASS, 28 checks (setup +8.5 ps
+at SS, hold +8.6 ps at FF in both modes, the enable's paths to the SE pins
+now among the 60,755 timed endpoints; clock-pin slew 49.9 ps at TT against
+60 ps; 68,277 cells against 78,000; VDD 0.65% and VSS 0.76% drop; drc on the
+deck's 61 sampled windows of 304). The new top reached detailed routing with
+0 violations and was in its repair rounds on the routed database.
+
+The top's figures below are of the third build, whose RTL is from before
+the two mends (`runs/top_signoff.rst`). Its sign-off run was SIGNOFF OPEN
+with 27 checks passing (setup +5.9 ps, hold +9.9 ps) and power and ir open
+on the SRAM powers that the locked limits then named. The locked limits
+have since dropped those powers, and power and ir have not yet run on
+them. Flat timing on that build misses hold on input ports, whose budgets it
+counts from a reference that the flat netlist moves, and by 0.5 ps at the
+slow corner on one crossing from band 5 to the top. `make signoff` has not
+been run in one piece from an empty build folder. See the open items and
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -38,6 +45,10 @@ The RTL under `rtl/` is frozen at a64e11a, whose change (one distribution
 bank per partition kept through synthesis) came from the second top sign-off
 run's setup report. From that commit on, an RTL change needs a reason from a
 report, a review finding or a failing test, and its commit message names it.
+Two top changes have followed, each for a fault that a top bench test now
+shows on the earlier RTL: the quiet rule for table writes (1ebf73a) and the
+spectrogram unit's reset after a short core reset (136b8c5). The partition's
+RTL is unchanged since a64e11a.
 
 ## Targets and results
 
@@ -47,22 +58,24 @@ hold, with 5% OCV and 30 ps setup / 5 ps hold uncertainty. The SRAM Liberty is
 typical only, so every figure on a macro path is an estimate, and the top is
 timed with the routed partition's Liberty views, so its figures across a
 partition pin are estimates too (flat timing below shows how far).
-The rows come from the third build from an empty build folder: the
-partition's sign-off run in `runs/clock_leaf_and_last_repair.rst`, the
-top's sign-off run (the fourth, `--record`) and the own checks in
-`runs/top_signoff.rst`. The bench, coverage and mutant rows come from those
-two sign-off runs.
+The partition's rows come from its sign-off run on the build with the mended
+top RTL (`runs/mended_rtl_build.rst`, where its stages repeated the third
+build's figures). The top's rows, flat timing and the own checks come from
+the third build (`runs/clock_leaf_and_last_repair.rst`, the top's sign-off
+run and own checks in `runs/top_signoff.rst`), whose top RTL is from before
+1ebf73a and 136b8c5. The bench, coverage and mutant rows come from the
+sign-off runs at 496fb15.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition size | at most 1.5 times the locked plan (78,000 cells) | 68,277 cells (71,742 with buffers and ties), 11,850 flops; passes | partition sign-off run (SIGNOFF PASS) of `runs/clock_leaf_and_last_repair.rst`, final database from 7_11_clock |
+| partition size | at most 1.5 times the locked plan (78,000 cells) | 68,277 cells (71,742 with buffers and ties), 11,850 flops; passes | partition sign-off run (SIGNOFF PASS, 28 checks) of `runs/mended_rtl_build.rst`, final database from 7_11_clock |
 | partition setup WNS, routed, slow corner | not negative | +8.5 ps (+111.3 ps at TT, +154.9 ps at FF) | same run |
-| partition hold WNS, routed, fast corner | not negative | +8.6 ps (+11.7 ps at TT, +11.4 ps at SS) | same run |
+| partition hold WNS, routed, fast corner | not negative | +8.6 ps (+11.7 ps at TT, +11.4 ps at SS), in both modes; shift mode now times `scan_en` to every SE pin (setup +3.18 ns against its 6 ns budget) | same run |
 | partition max data transition, routed | 120 ps | passes at every corner | same run |
 | partition clock-pin slew, typical | 60 ps | 49.9 ps, 0 of 11,850 pins over; 68.5 ps on 5 pins before the clock leaf stage split two leaves by place, 81.1 ps with its first version (far half of the sinks moved) | same run; `flow/band_engine/clock_fix.tcl` |
 | partition port registers from the mean clock | within sign-off's skew rule | passes; 23.9 ps at the slow corner (limit 47.15 ps) | same run |
-| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix), and the clock leaf stage's 5 nets (7_11_clock) | `runs/clock_leaf_and_last_repair.rst` |
-| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo); project script on the extraction: 0.56% and 0.60% (estimate) | partition sign-off run (SIGNOFF PASS) of `runs/clock_leaf_and_last_repair.rst`; `make measure-ir`, `runs/top_signoff.rst` |
+| partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix), and the clock leaf stage's nets (7_11_clock) | `runs/mended_rtl_build.rst`, `runs/clock_leaf_and_last_repair.rst` |
+| partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo); project script on the third build's extraction: 0.56% and 0.60% (estimate) | partition sign-off run (SIGNOFF PASS) of `runs/mended_rtl_build.rst`; `make measure-ir`, `runs/top_signoff.rst` |
 | partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass (drc on 61 of 304 windows), as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, slack and clocks; power 110.1 mW (estimate: typical-only SRAM views) | same run |
 | top setup and hold WNS, routed | not negative | setup +5.9 ps at SS (a seam register pair), hold +9.9 ps, passes at every corner in both modes; the worst hold at SS, +15.7 ps, is band 5's `psd_code[12]` pin to `u_spectrogram/lane_captured[5][12]` | top sign-off run (SIGNOFF OPEN, 27 passed), `runs/top_signoff.rst` |
 | top max data transition | 120 ps | passes at every corner in both modes; worst 89.9 ps (`wire5104/A`, SS) | same run |
@@ -80,9 +93,9 @@ two sign-off runs.
 | SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure-slvt`, `runs/top_signoff.rst` |
 | rev B, an ECO on the routed rev A | hold uncertainty 10 ps at SS and FF, transition 90 ps, hold buffers under 8% of cell area, at most 4% of instances touched, moves of at most 2 um, setup not negative in every mode | **not built**. The margin check times rev A's final databases, each level alone, for hold at FF only and for transition. Partition: hold +3.6 ps at 10 ps, 4 slew misses at 90 ps, so at least 4 repairs of the 3,312 allowed. Top: hold +4.9 ps, 0 slew misses, 0 of 1,959. It leaves out hold at SS and across the partition boundary (the flat crossing above, -0.5 ps at SS at 5 ps, is about -5.5 ps at 10 ps), the hold-buffer area, the moves and setup after the repairs | `make rev-b-margin`, `runs/top_signoff.rst` |
 | spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | both sign-off runs (bench) |
-| benches | at most 12 runs, under 40 s | partition 8 runs; top 6 runs | both sign-off runs (bench) |
-| coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | both sign-off runs (coverage) |
-| mutants | 26 of 30 and 14 of 20 caught | partition 30/30 and 20/20; top 28/30 and 18/20 (survivors in the open items) | both sign-off runs (mutants) |
+| benches | at most 12 runs, under 40 s | partition 8 runs; top 6 runs (22.6 s), among them the tests of the table write after restarts and of the three-edge core reset | partition sign-off run; top `--only bench,coverage,mutants` at 496fb15 |
+| coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | same runs |
+| mutants | 26 of 30 and 14 of 20 caught | partition 30/30 and 20/20; top 28/30 and 18/20 (survivors in the open items) | same runs |
 
 ## Using the repository
 
@@ -132,28 +145,34 @@ The main ones are:
   rev B GDS or abstracts and no rev A-to-B delta of touched instances and
   hold-buffer area. The top has no LEF abstract or Liberty view at either
   revision, because the build writes them for the partition only.
-- The top's power and ir checks: the locked top limits give the SRAMs'
-  powers (`power.macro_mw`), but the SRAMs lie inside the partition, so
-  sign-off's power and ir stop at the top and its run is SIGNOFF OPEN. The
-  limit would name no macro, or the partition. The project's IR script
-  stands in (`make measure-ir`).
-- Flat timing: one crossing from band 5 (`psd_code[12]`) to the top's
+- The top with the mended RTL has no sign-off run and none of the project's
+  own checks yet: its layout had routed with 0 violations and was in its
+  repair rounds on the routed database (`runs/mended_rtl_build.rst`). Its
+  shift mode times `scan_en` for the first time, so that mode's slack at
+  the top is unknown. The top's power and ir have not run on the locked
+  limits that no longer name the SRAMs inside the partition.
+- Flat timing (third build): one crossing from band 5 (`psd_code[12]`) to the top's
   `lane_captured[5][12]` misses hold by 0.5 ps at SS flat, and passes by
   15.7 ps in the top's run through the partition's timing view. It is not
   in the rev B margin count, which is hierarchical, and is the first item
   for rev B's hold ECO. The flat top's input-port hold misses come from the
   port budgets' reference register, which the flat netlist moves.
 - `make signoff` has not been run in one piece from an empty build folder.
-  Its stages take about six hours here with the detailed routes in turn (two
-  need more than 47 GB), and its sign-off runs and own checks two hours
-  more (2 h 3 min on the built tree, where it ran through). A run
-  from a clean checkout was stopped after an hour (`runs/top_signoff.rst`).
-- `flow/rtsa/global_place.tcl` removes all 1,723 synthesis buffers, not the
-  seven on tie cells that it names: `remove_buffers` takes its one list
-  argument as a single name that is not found. It also sorts instance
-  handles, whose text is an address. The top's tree repair stage did not
-  repeat exactly from a clean checkout (one more cell mirrored, hold +2.86
-  against +6.30 ps at global route). Both need a new top build to correct.
+  On this build the partition's stages took 4 h 28 min (19:48 to 00:16,
+  with the top's detailed route in between on the route lock), and the
+  top's ran past that. Its sign-off runs and own checks take two hours more
+  (2 h 3 min on the built tree of the third build).
+- The top's scan stage deals the partition chains into its 15 `clk` chains
+  at any band count (`flow/rtsa/scan_groups.tcl`), but the eight-band
+  grouping has been run only in tclsh on 32 chains, not on an eight-band
+  layout.
+- The top bench refuses table writes 767 or 768 cycles after the enable's
+  fall and accepts them at 772 or 773. It cannot place a write at 769 cycles
+  at its clock ratio, so an RTL limit anywhere from 769 to 772 would pass.
+- From the RTL it appears that a table write that completes with ERROR
+  because the core entered reset may already have been written, and the
+  tables keep their contents through a core reset. The interface does not
+  say so, and no test covers it.
 - The repair rounds on routed databases stop in detailed routing on
   `DRT-1231` (a scan flop's SE pin without an access point, on a net that
   the round did not touch); the stage destroys that flop's wires and routes
