@@ -119,7 +119,15 @@ in its detailed route, and ``flow/rtsa/eco.tcl`` now frees ``scan_en`` after
 the balance (844a675). Before its repair the round read
 setup -13.64 ps and hold -35.74 ps on the extraction (third build: -12.36 ps
 and -29.14 ps); the hold figure includes the enable's paths for the first
-time. The round was started again at 00:46.
+time. The round was started again at 00:46, and its balance then counted
+the functional mode's port registers::
+
+    == 420 port registers
+    == port balance pass 0: port registers -47.5 to 27.3 ps from the mean (slow), 16 buffers
+    == port balance pass 3: port registers -29.6 to 26.7 ps from the mean (slow), 0 buffers
+
+It went on with 145 buffers from repair_design and 1,063 hold buffers, and
+was routing at the time of this record.
 
 Scan enable across the clocks
 -----------------------------
