@@ -70,7 +70,8 @@ BAND_ORFS_RESULTS := $(BAND)/orfs/results/asap7/band_engine/base
 $(BAND)/1_synth.odb: $(call band_sums,$(BAND_RTL) flow/band_engine/config.mk constraints/band_engine_func.sdc)
 	@mkdir -p $(BAND)/logs
 	$(BAND_ORFS) clean_synth
-	$(BAND_ORFS) synth 2>&1 | tee $(BAND)/logs/1_synth.log | sed -n -E '/^(Elapsed|Error|ERROR)|Chip area/p'
+	# Run synthesis serially: the stock rule names 1_2_yosys.v and .sdc as two targets, so a parallel make runs Yosys twice on the same files.
+	$(BAND_ORFS) -j1 synth 2>&1 | tee $(BAND)/logs/1_synth.log | sed -n -E '/^(Elapsed|Error|ERROR)|Chip area/p'
 	mkdir -p $(BAND)/synth
 	cp $(BAND_ORFS_RESULTS)/1_2_yosys.v $(BAND)/synth/1_synth.v
 	cp $(BAND_ORFS_RESULTS)/1_synth.odb $@

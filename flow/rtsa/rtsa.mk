@@ -60,7 +60,8 @@ RTSA_ORFS_RESULTS := $(RTSA)/orfs/results/asap7/rtsa/base
 $(RTSA)/1_synth.odb: $(call rtsa_sums,$(RTSA_RTL) flow/rtsa/config.mk constraints/rtsa_func.sdc) $(RTSA_BAND_LIB)
 	@mkdir -p $(RTSA)/logs
 	$(RTSA_ORFS) clean_synth
-	$(RTSA_ORFS) synth 2>&1 | tee $(RTSA)/logs/1_synth.log | sed -n -E '/^(Elapsed|Error|ERROR)|Chip area/p'
+	# Run synthesis serially: the stock rule names 1_2_yosys.v and .sdc as two targets, so a parallel make runs Yosys twice on the same files.
+	$(RTSA_ORFS) -j1 synth 2>&1 | tee $(RTSA)/logs/1_synth.log | sed -n -E '/^(Elapsed|Error|ERROR)|Chip area/p'
 	mkdir -p $(RTSA)/synth
 	cp $(RTSA_ORFS_RESULTS)/1_2_yosys.v $(RTSA)/synth/1_synth.v
 	cp $(RTSA_ORFS_RESULTS)/1_synth.odb $@
