@@ -30,6 +30,7 @@ run_step() {
 # Model, benches and mutants
 function_group() {
     run_step function model python3 -m pytest -q model
+    run_step function reorder_clear_proof make reorder-clear-proof
     run_step function signoff_band_engine \
         signoff run signoff/band_engine.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_band_engine" -j "$jobs"
     run_step function signoff_rtsa \

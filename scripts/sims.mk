@@ -55,3 +55,16 @@ four-state-bad:
 .PHONY: sims sims-bad
 sims: scan-shift-band_engine scan-shift-rtsa four-state-band_engine four-state-rtsa four-state-fabric-reset
 sims-bad: scan-shift-bad four-state-bad
+
+# Bit 7 of the clear value in the fourth exchange stage (a top mutant that no bench catches)
+# changes no reorder output once reset lasts two cycles. The proof must also find the
+# difference with a one-cycle reset and in the first stage.
+.PHONY: reorder-clear-proof
+reorder-clear-proof:
+	@mkdir -p $(SIMS)/reorder_clear
+	scripts/reorder_clear_proof.sh $(SIMS)/reorder_clear/stage4 4 1 | tee $(SIMS)/reorder_clear/stage4.log
+	grep -q "REORDER CLEAR EQUAL" $(SIMS)/reorder_clear/stage4.log
+	scripts/reorder_clear_proof.sh $(SIMS)/reorder_clear/stage4_short 4 0 | tee $(SIMS)/reorder_clear/stage4_short.log
+	grep -q "REORDER CLEAR DIFFERS" $(SIMS)/reorder_clear/stage4_short.log
+	scripts/reorder_clear_proof.sh $(SIMS)/reorder_clear/stage7 7 1 | tee $(SIMS)/reorder_clear/stage7.log
+	grep -q "REORDER CLEAR DIFFERS" $(SIMS)/reorder_clear/stage7.log

@@ -106,7 +106,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
+| `make ci` | the test command: model tests, the reorder clear proof, benches, coverage and mutants at both levels, the flow through placement, the project's own floorplan and placement checks and the early sign-off checks (about 50 minutes on 15 cores) |
 | `make signoff` | both levels from a clean checkout to GDS in one `make -j2` (the top's placement, trees and routing overlap the partition's routing; the detailed routes take turns on one lock, since two need more than 47 GB), `signoff run` at every level (the partition's beside the top's repair stages on the routed top, the top's beside the project's own checks below); from an empty build folder about six hours of stages, then two hours of sign-off runs and own checks (2 h 3 min on a built tree, `runs/top_signoff.rst`), so it runs outside CI |
 | `make place-band_engine`, `make route-band_engine` | the partition through placement, and on through the clock tree, routing, a repair round on the routed database, GDS and its routed views |
 | `make views-placed-band_engine`, `make views-tree-band_engine` | views of the placed partition and of its repaired tree, with which the top is placed and then taken through its trees and routing while the partition routes |
@@ -114,6 +114,7 @@ project's sign-off. The project needs `signoff` but does not contain it.
 | `make check`, `make early` | the floorplan and placement checks, and `signoff run --early` |
 | `make measure` | SLVT share, utilization and clock figures on the L outline, IR drop split by level, and flat timing across the hierarchy |
 | `make sims` | the scan shift simulation of every chain and the four-state simulations |
+| `make reorder-clear-proof` | a PDR proof that a top mutant surviving the bench (bit 7 of the clear value in the fourth reorder stage) changes no reorder output with a reset of two cycles or more, with two cases that the proof must find different; about 10 s, in CI |
 | `make rev-b-margin` | each routed rev A database timed alone at rev B's hold uncertainty (fast corner only) and transition limit, with one repair a miss counted against 4% of the instances |
 | `make measure-bad`, `make sims-bad`, `make rev-b-margin-bad`, `make check-abstract-bad` | each own check on its planted bad input, where it must fail |
 | `signoff run signoff/band_engine.toml --only bench` | one sign-off check group while working |
@@ -192,16 +193,30 @@ The main ones are:
   as its top layer the router also blocked M7 over the partitions. The cause
   is not understood.
 - Four mutants survive at the top, above its limits (28 of 30 and 18 of 20
-  caught): bit 7 of the clear value in `band_reorder_exchange.sv:30`, the
-  correction table RAM's enable stuck at 1 (`band_table_ram.sv:12`), and
-  the resets of `first_line` in `band_row.sv:99` and of `fetch_valid` in
-  `band_persist.sv:179`. The last two drop only the reset of registers that
-  reload each cycle from logic that the reset clears (`first_line`, four
-  deep, from `power_first`; `fetch_valid` from `fetch`, which needs
-  `pending`), so a bench sees them only through a reset shorter than that
-  depth. The first acts only in the cycle of a clear, which
-  `band_reorder.sv:46` raises in reset or when a line's first token comes
-  with the position count away from zero (a restart in mid-line), and then
-  sends one false hit out. This is reasoning from the RTL, not a proof, and
-  no better test has been written yet for any of the four. The partition's bench catches
-  all 30 and 20.
+  caught), and each changes no output that the bench can see. Each lies in
+  one partition copy. A one-off build of the bench that traced every top
+  output in every cycle (not kept in the repository) gave the same trace in
+  all six runs with each mutant on as without, and a copy of the RTL that
+  counted each mutant's trigger showed that the runs reach three of them. The sign-off command's own proofs did not finish
+  on any of the four.
+  - Bit 7 of the clear value in `u_band0.u_reorder.u_exchange_4`
+    (`band_reorder_exchange.sv:30`). `make reorder-clear-proof` proves the
+    reorder's outputs equal with and without it whenever reset lasts two
+    cycles or more, which a pin reset of three edges gives. The same proof
+    finds the difference with a one-cycle reset and in the first stage.
+  - The correction table RAM's enable stuck at 1 (`band_table_ram.sv:12`).
+    The extra reads follow an invalid slot and feed only that slot, whose
+    line code is 0xFFFF. This is reasoning from the RTL.
+  - The reset of `first_line` dropped (`band_row.sv:99`). After a short
+    reset at most two stale first-slot flags leave, and they only move the
+    reorder's position count until the next slot 0, about 480 cycles later
+    and before any hit. Triggered 18 times by the `core_reset` run. This is
+    reasoning from the RTL.
+  - The reset of `fetch_valid` dropped (`band_persist.sv:179`). It differs
+    for two cycles after reset, while the bank clear overrides every bank
+    access, and the one stale response word is overwritten before it is
+    read. The bench runs never trigger it; a separate run with resets during
+    a readout pass (also not kept) did, with the same outputs. No proof
+    finished.
+
+  The partition's bench catches all 30 and 20.
