@@ -62,7 +62,7 @@ wait "$flow_pid"
 cat "$logs/function.out" "$logs/flow.out"
 
 # Count the results; a step that never ran counts as failed
-expected="model signoff_band_engine signoff_rtsa place_band_engine check_band_engine check_band_engine_bad early_band_engine views_band_engine place_rtsa check_rtsa check_rtsa_bad check_abstract_bad early_rtsa"
+expected="model reorder_clear_proof signoff_band_engine signoff_rtsa place_band_engine check_band_engine check_band_engine_bad early_band_engine views_band_engine place_rtsa check_rtsa check_rtsa_bad check_abstract_bad early_rtsa"
 passed=0
 failed=0
 for step in $expected; do
