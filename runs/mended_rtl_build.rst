@@ -160,3 +160,53 @@ Open and weak points
   ratio (4,000 ps against 943 ps): the bench refuses writes 767 or 768 cycles
   after the enable's fall and accepts them at 772 or 773, so an RTL limit
   from 769 to 772 would pass.
+
+Second build from an empty folder
+---------------------------------
+
+The build folder was lost again with the machine, so both levels were built
+once more from an empty ``build/`` on 24 December, with the same command,
+threads and route threads. The first attempt stopped in the partition's
+synthesis: the stock flow names ``1_2_yosys.v`` and ``1_2_yosys.sdc`` as two
+targets of one rule, so under ``make -j2`` it started Yosys twice on the same
+files, and ``mem_dump.py`` read a half-written ``mem.json``::
+
+    json.decoder.JSONDecodeError: Expecting value: line 1 column 1 (char 0)
+    make[1]: *** [Makefile:279: .../1_2_yosys.sdc] Error 2
+
+Both synthesis rules now call the stock step with ``-j1`` (d01192a). The
+second attempt started at 01:59 (UTC).
+
+=================  =====  ==============================================================
+partition stage    done   result
+=================  =====  ==============================================================
+5_4_place          02:06
+7_2_route          02:33
+7_3_eco            02:38  setup -12.06 ps, hold -4.92 ps before; +5.14 ps and +10.00 ps
+                          after (estimates)
+7_5_route          03:46  after the top's detailed route on the route lock
+7_7_eco            04:13  setup -14.30 ps, hold -8.21 ps before; +5.16 ps and +10.00 ps
+                          after (estimates), one DRT-1231 restart
+7_9_eco            04:55  setup -26.40 ps, hold -12.72 ps before; +7.89 ps and +10.01 ps
+                          after; two DRT-1231 restarts
+                          (``product[21]``, ``first_rows[0][11]``), 146 violations
+7_10_fix           05:08  the same 77 nets routed again
+7_11_clock         05:24
+final, GDS, views  05:26
+=================  =====  ==============================================================
+
+Every figure that the partition's stages print repeated the first build
+with the mended top RTL, so the partition's sign-off run above stands for
+this database too; it was not run again.
+
+=================  =====  ==============================================================
+top stage          done   result
+=================  =====  ==============================================================
+1_synth            02:07
+5_2_chains         02:15  the same grouping: 9 pairs of 5,924 to 5,926 flops, 6 chains
+                          with 1,102 to 1,108 top flops, the hclk chain 93 flops
+5_4_place          02:18
+6_3_grt            02:35  setup -77.15 ps and hold -12.81 ps before the repair on the
+                          global routes, -2.55 ps and +7.25 ps after
+6_4_route          03:26  0 violations (48 min 48 s, peak 19.8 GB)
+=================  =====  ==============================================================
