@@ -209,4 +209,37 @@ top stage          done   result
 6_3_grt            02:35  setup -77.15 ps and hold -12.81 ps before the repair on the
                           global routes, -2.55 ps and +7.25 ps after
 6_4_route          03:26  0 violations (48 min 48 s, peak 19.8 GB)
+6_4_eco            06:26  started 05:26 on the partition's final views; setup -16.28 ps,
+                          hold -35.02 ps before; 420 port registers balanced to -29.9 to
+                          +26.3 ps of the mean with 20 buffers, 9 slew buffers, 132 buffers
+                          from the design repair and 1,060 hold buffers; routed to 0
+                          violations (53 min 42 s, peak 25.4 GB)
 =================  =====  ==============================================================
+
+The top's placement repeated the first build with the mended RTL (35,385
+cells, the same chains), but its tree repair ended at setup +1.73 ps
+against +1.67 ps and the repair on the global routes at -2.55 ps against
+-2.63 ps. The difference was not traced. The top's last
+repair round (6_4_last) started at 06:27, so fill, the final database, GDS,
+the top's sign-off run and its own checks were not reached before this
+record was written.
+
+Own checks on this build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run beside the top's first repair round, with ``SIMS_THREADS=2``::
+
+    make four-state-band_engine four-state-rtsa four-state-fabric-reset scan-shift-band_engine
+
+=============================  ======================================================
+check                          result
+=============================  ======================================================
+four-state, partition (idle)   FOUR STATE PASS, 41 s
+four-state, top (idle)         FOUR STATE PASS on the mended RTL, 394 s
+four-state, top (fabric reset) FOUR STATE PASS on the mended RTL, 328 s
+scan shift, partition          SCAN SHIFT PASS: 4 chains of 2,961 to 2,963 flops on
+                               the final database, 86 s
+=============================  ======================================================
+
+The top's scan shift, measure, flat timing and rev B margin need the top's
+final database and were not run.

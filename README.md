@@ -25,8 +25,12 @@ sign-off run on the final database is SIGNOFF PASS, 28 checks (setup +8.5 ps
 at SS, hold +8.6 ps at FF in both modes, the enable's paths to the SE pins
 now among the 60,755 timed endpoints; clock-pin slew 49.9 ps at TT against
 60 ps; 68,277 cells against 78,000; VDD 0.65% and VSS 0.76% drop; drc on the
-deck's 61 sampled windows of 304). The new top reached detailed routing with
-0 violations and was in its repair rounds on the routed database.
+deck's 61 sampled windows of 304). A second build from an empty folder
+repeated every partition figure. The new top has routed with 0 violations
+through its first repair round on the routed database (6_4_eco), and its
+last repair round, fill, GDS and sign-off run are still to come. The
+four-state simulations of both levels on the mended RTL and the partition's
+scan shift pass.
 
 The top's figures below are of the third build, whose RTL is from before
 the two mends (`runs/top_signoff.rst`). Its sign-off run was SIGNOFF OPEN
@@ -146,9 +150,10 @@ The main ones are:
   rev B GDS or abstracts and no rev A-to-B delta of touched instances and
   hold-buffer area. The top has no LEF abstract or Liberty view at either
   revision, because the build writes them for the partition only.
-- The top with the mended RTL has no sign-off run and none of the project's
-  own checks yet: its layout had routed with 0 violations and was in its
-  repair rounds on the routed database (`runs/mended_rtl_build.rst`). Its
+- The top with the mended RTL has no sign-off run, and of the project's own
+  checks only the four-state simulations have run on it: its layout has
+  routed with 0 violations through its first repair round on the routed
+  database (`runs/mended_rtl_build.rst`). Its
   shift mode times `scan_en` for the first time, so that mode's slack at
   the top is unknown. The top's power and ir have not run on the locked
   limits that no longer name the SRAMs inside the partition.
@@ -159,10 +164,13 @@ The main ones are:
   for rev B's hold ECO. The flat top's input-port hold misses come from the
   port budgets' reference register, which the flat netlist moves.
 - `make signoff` has not been run in one piece from an empty build folder.
-  On this build the partition's stages took 4 h 28 min (19:48 to 00:16,
-  with the top's detailed route in between on the route lock), and the
-  top's ran past that. Its sign-off runs and own checks take two hours more
-  (2 h 3 min on the built tree of the third build).
+  On the second build with the mended RTL the partition's stages took
+  3 h 27 min (with the top's detailed route in between on the route lock),
+  and the top reached the end of its first repair round on the routed
+  database an hour after the partition's final database. Its last repair
+  round, GDS, sign-off runs and own checks take about three hours more
+  (2 h 3 min of sign-off runs and own checks on the built tree of the
+  third build), about seven hours in all.
 - The top's scan stage deals the partition chains into its 15 `clk` chains
   at any band count (`flow/rtsa/scan_groups.tcl`), but the eight-band
   grouping has been run only in tclsh on 32 chains, not on an eight-band
