@@ -67,4 +67,4 @@ clean_checkout_make_signoff,rtsa,make signoff from a clean checkout of bff2fba s
 make_signoff_built_tree,rtsa,make signoff on the built tree in 2 h 3 min (partition SIGNOFF PASS; top SIGNOFF OPEN on power and ir; measure fails on flat hold),5.9,0.0,9.9,,0,6995.1,
 mended_rtl_band_engine,band_engine,partition rebuilt from an empty build folder and signed off (SIGNOFF PASS: 28 passed; scan_en timed in shift mode; stages repeated the third build),8.5,0.0,8.6,,0,11898.5,71742
 mended_rtl_top_route,rtsa,top with the mended RTL through 6_4_route (0 violations); first repair round stopped on the port register balance over 6771 scan flops,-2.6,,7.3,0,0,,35385
-mended_rtl_second_build,rtsa,both levels rebuilt from an empty build folder; partition stages repeated the first mended build; top through its first repair round on the routed top (6_4_eco: 0 violations); last repair round not reached,-16.3,,-35.0,0,0,,35385
+mended_rtl_second_build,rtsa,both levels rebuilt from an empty build folder; partition stages repeated the first mended build; top through its first repair round on the routed top (6_4_eco: 0 violations; slack columns from its extraction before the repair); last repair round not reached,-16.3,,-35.0,0,0,,35385
