@@ -214,15 +214,18 @@ top stage          done   result
                           +26.3 ps of the mean with 20 buffers, 9 slew buffers, 132 buffers
                           from the design repair and 1,060 hold buffers; routed to 0
                           violations (53 min 42 s, peak 25.4 GB)
+6_4_last           routing on the extraction of 6_4_eco: setup +2.09 ps, hold -8.71 ps before;
+                          9 slew buffers and 45 hold buffers; +5.55 ps and +10.01 ps after
+                          (estimates on the changed nets)
 =================  =====  ==============================================================
 
 The top's placement repeated the first build with the mended RTL (35,385
 cells, the same chains), but its tree repair ended at setup +1.73 ps
 against +1.67 ps and the repair on the global routes at -2.55 ps against
 -2.63 ps. The difference was not traced. The top's last
-repair round (6_4_last) started at 06:27, so fill, the final database, GDS,
-the top's sign-off run and its own checks were not reached before this
-record was written.
+repair round (6_4_last) started at 06:27 and was in its detailed route when
+this record was written, so fill, the final database, GDS, the top's
+sign-off run and its own checks were not reached.
 
 Own checks on this build
 ~~~~~~~~~~~~~~~~~~~~~~~~
