@@ -32,7 +32,6 @@ module rtsa_frame #(
   logic                 off_grid_strobe;
   logic [NUM_BANDS-1:0] up_merge;
   logic [NUM_BANDS-1:0] lo_owned;
-  logic [9:0]           idle_cycles [NUM_BANDS];
 
   // Register the notch inputs
   always_ff @(posedge clk) begin
@@ -121,18 +120,23 @@ module rtsa_frame #(
   // its last slot, comes less than 350 cycles after its end. A band is quiet
   // once its enable has been 0 for QUIET_CYCLES cycles, or since the reset;
   // restarts do not shorten the wait, and an enable of 1 starts it again.
+  // Each band's count is a register of its own block: as an array of counts
+  // it was taken for a memory, whose words synthesis joined in pairs, and the
+  // flip-flops lost the RTL's names.
   for (genvar band = 0; band < NUM_BANDS; band++) begin : g_quiet
+    logic [9:0] idle_cycles;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        idle_cycles[band] <= QUIET_CYCLES;
+        idle_cycles <= QUIET_CYCLES;
       end else if (enable[band]) begin
-        idle_cycles[band] <= 10'd0;
-      end else if (idle_cycles[band] != QUIET_CYCLES) begin
-        idle_cycles[band] <= idle_cycles[band] + 10'd1;
+        idle_cycles <= 10'd0;
+      end else if (idle_cycles != QUIET_CYCLES) begin
+        idle_cycles <= idle_cycles + 10'd1;
       end
     end
 
-    assign quiet[band] = !enable[band] && idle_cycles[band] == QUIET_CYCLES;
+    assign quiet[band] = !enable[band] && idle_cycles == QUIET_CYCLES;
   end
 
 endmodule
