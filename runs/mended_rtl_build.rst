@@ -246,3 +246,111 @@ scan shift, partition          SCAN SHIFT PASS: 4 chains of 2,961 to 2,963 flops
 
 The top's scan shift, measure, flat timing and rev B margin need the top's
 final database and were not run.
+
+End of the second build, and the top's sign-off run
+----------------------------------------------------
+
+The build folder survived into the next session (24 December, from 08:26
+UTC). ``make route-rtsa THREADS=8 ROUTE_THREADS=12`` found every input's
+content unchanged and ran the top's last repair round again from its start,
+then fill, the final database and GDS:
+
+=================  =====  ==============================================================
+top stage          done   result
+=================  =====  ==============================================================
+6_4_last           09:23  9 slew and 45 hold buffers, 56 cells added or resized; detailed
+                          route passes 522, 143, 143, 0 violations
+6_5_fill, final    09:24  316,944 filler and decap cells; 304 cells renamed that shared a
+                          net's name; GDS
+=================  =====  ==============================================================
+
+The flow's report on the final database (``build/rtsa/logs/report_6_final.log``)::
+
+    top cells 49332 (buffers and inverters 27456, SLVT 2.3%), cell area 7039.4 um2
+    setup WNS -0.3 ps, TNS -0.3 ps (slow); hold WNS 10.0 ps (fast), 23.9 ps (slow)
+    data pins above 90 ps of slew (any corner) 1, worst 93.3 ps (u_distribute/common_q[48]$_DFF_P_/D)
+    clk slow: 6639 registers, insertion delay mean 837.2 ps, min 791.2, max 893.6, skew 102.4 ps
+    clk slow: 326 port registers, farthest 30.3 ps from the mean
+    clock-pin slew at typical: worst 50.2 ps
+          -0.3  scan_in[0] -> u_band5/scan_in[0]
+
+The flow's report times the functional SDC, in which the chain ports carry
+the nominal 100 ps budget; the sign-off run below passes slack on the same
+database.
+
+Top sign-off run
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rtsa.toml -j 10 --record``, 10:00 to 11:06, with the
+partition's run (``-j 4``, 10:30 to 11:04) beside it::
+
+    PASS  slack        30 of 30 items passed, 273 s
+    PASS  constrained  19 of 19 items passed, 558 s
+    PASS  clocks       16 of 16 items passed, 558 s
+    FAIL  power        4 of 5 items passed, 561 s
+            fail pending/*: nothing fails under the pending row rtsa:power: remove the row
+    FAIL  ir           2 of 3 items passed, 1187 s
+            fail pending/*: nothing fails under the pending row rtsa:ir: remove the row
+    PASS  routing      5 of 5 items passed, 1616 s
+    PASS  mutants      2 of 2 items passed, 1664 s
+    FAIL  rtl          5 of 6 items passed, 1676 s
+            fail registers: 22 of 7025 registers' next states differ from the RTL:
+            u_frame.idle_cycles[1][0], u_frame.idle_cycles[1][1], ... and 17 more
+            note: 10 registers of the final netlist have no partner: u_frame.idle_cycles[0][10], ...
+    PASS  drc          3 of 3 items passed, 3938 s
+            note: the deck ran on 729 of the die's 3645 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail band_engine: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: ... cell_area_um2=7039.4 power_mw=25.99 setup_slack_ns=0.003876
+             hold_slack_ns=0.010014 timed_endpoints=36775 exceptions=15
+    SIGNOFF FAIL rtsa (not signed off): 25 passed; failed: rtl, power, ir, levels
+
+- power and ir ran on the locked limits without the SRAM table for the
+  first time, and every item but the pending row passed; the rows
+  ``rtsa:power`` and ``rtsa:ir`` are removed.
+- levels needs the partition's own run to say PASS on the same GDS; that
+  run had emptied its folder and was still running when the top's run
+  reached levels. The partition's run then ended SIGNOFF PASS, 28 checks,
+  with the figures of the first mended build (setup +8.5 ps, hold +8.6 ps,
+  power 110.15 mW, 60,755 timed endpoints), now on this build's database.
+- rtl: the frame unit kept its six quiet counts as an array. Synthesis took
+  it for a memory (``opt_mem_widen``), joined its words in pairs and named
+  the flip-flops ``idle_cycles[0..2][0..19]``, so the RTL's
+  ``idle_cycles[1][*]`` and ``[2][*]`` were paired with bits of other bands.
+  Each band's count is now a register of its own ``g_quiet`` block
+  (939975a), whose name survives synthesis (``g_quiet[i].idle_cycles``);
+  the logic is unchanged. With that RTL, ``signoff run signoff/rtsa.toml
+  --only bench,coverage,mutants`` passed (bench 10 of 10, coverage 4 of 4,
+  mutants 2 of 2).
+
+The top was started again from synthesis on 939975a at 11:07 (the
+partition is unchanged): 5_4_place 11:18, 6_3_grt 11:40, 6_4_route 12:34,
+6_4_eco 13:27, and was in its last repair round when this record was
+written. No sign-off run has judged that layout.
+
+Own checks on the second build's final top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ========================================================
+check                       result
+==========================  ========================================================
+scan shift, top             SCAN SHIFT PASS, 16 chains (4,065 to 5,926 flops and the
+                            93-flop hclk chain), 282 s
+SLVT share                  top 2.3%, partition 1.4%, flat 1.5% (limit 35%)
+clock (project's measure)   top insertion 837.1 ps, skew 160.0 ps over both levels
+IR (project's script)       top VDD 0.74%, VSS 0.73%; with the partition's share 1.30%
+                            and 1.33% (limit 3.0%); estimate
+flat timing                 slow corner: setup +3.9 ps flat (top alone +3.9 ps,
+                            partition alone +8.5 ps), PASS; hold flat -54.3 ps (top
+                            alone +23.9 ps, partition alone +11.4 ps). Fast corner:
+                            hold flat **-33.5 ps** (top alone +10.0 ps, partition
+                            alone +8.6 ps), FAIL. The worst flat hold paths were not
+                            read on this build; on the third build they were input
+                            ports whose budgets count from a register that the flat
+                            netlist moves
+==========================  ========================================================
+
+The first ``make measure`` stopped at its IR step, which needs the
+partition's sign-off report and ran before that run had written it; the IR
+step was run again after it. ``make rev-b-margin`` was not run on this
+build.

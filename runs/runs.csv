@@ -68,3 +68,4 @@ make_signoff_built_tree,rtsa,make signoff on the built tree in 2 h 3 min (partit
 mended_rtl_band_engine,band_engine,partition rebuilt from an empty build folder and signed off (SIGNOFF PASS: 28 passed; scan_en timed in shift mode; stages repeated the third build),8.5,0.0,8.6,,0,11898.5,71742
 mended_rtl_top_route,rtsa,top with the mended RTL through 6_4_route (0 violations); first repair round stopped on the port register balance over 6771 scan flops,-2.6,,7.3,0,0,,35385
 mended_rtl_second_build,rtsa,both levels rebuilt from an empty build folder; partition stages repeated the first mended build; top through its first repair round on the routed top (6_4_eco: 0 violations; slack columns from its extraction before the repair); last repair round not reached,-16.3,,-35.0,0,0,,35385
+mended_rtl_second_build_final,rtsa,second build final database (6_4_last: 0 violations) and top sign-off run: SIGNOFF FAIL with 25 passed (rtl on renamed quiet counts; levels run while the partition run was in progress; power and ir on their pending rows only),3.9,,10.0,0,0,7039.4,49332

@@ -13,15 +13,16 @@ band_engine,synth_cells,71742
 band_engine,timed_endpoints,60755
 band_engine,wire_length_um,412864
 rtsa,bench_spectrum_cycles,256
-rtsa,cell_area_um2,6995.15
+rtsa,cell_area_um2,7039.41
 rtsa,core_area_um2,355055
 rtsa,die_area_um2,356403
-rtsa,excepted_endpoints,344
-rtsa,exceptions,14
-rtsa,hold_slack_ns,0.009943
-rtsa,max_delays_ns,0.943
+rtsa,excepted_endpoints,20657
+rtsa,exceptions,15
+rtsa,hold_slack_ns,0.010014
+rtsa,max_delays_ns,10.943
 rtsa,period_ns,0.943
-rtsa,setup_slack_ns,0.005886
-rtsa,synth_cells,28163
-rtsa,timed_endpoints,29788
-rtsa,wire_length_um,528629
+rtsa,power_mw,25.9897
+rtsa,setup_slack_ns,0.003876
+rtsa,synth_cells,28448
+rtsa,timed_endpoints,36775
+rtsa,wire_length_um,528430
