@@ -6,7 +6,8 @@
 # ended with 316 violations (M1/M2 spacing and shorts between its hold buffers'
 # nets and their neighbours) that 64 passes of the router did not change.
 # This stage times both corners on the extraction of the round's database,
-# repairs only what is still over the targets (slew, setup with scan_en held
+# repairs only what is still over the targets (clock buffers over 110 ps at
+# their input moved halfway to their driver, data slew, setup with scan_en held
 # low as in the functional mode, then hold), legalizes only what it adds or
 # resizes, and routes again the nets that it changes together with every
 # signal net that the previous routing's report names, on the kept wires.
@@ -83,6 +84,58 @@ proc report_state {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Move each clock buffer whose input is over the target on the extraction
+# halfway to the driver of its input net. The repair round's tree repair
+# times the nets it changes on placement estimates: on the build at 939975a
+# it split clknet_leaf_8_clk by a buffer beside its far sink on the same
+# input, and once routed that input read 127.9 ps at the slow corner (limit
+# 120 ps). A dry run of this stage sized the net's driver up from BUFx12 to
+# BUFx24 and the input still read 125.4 ps, since the wire's resistance sets
+# it. Halfway, the buffer's input wire and its output wire each take half of
+# the length, and the tree keeps its cells. A moved buffer leaves the
+# masters' snapshot, so that it is legalized and its nets are routed again;
+# until then its nets are timed on the extraction of the old places.
+proc move_slow_clock_buffers {target masters_name} {
+  upvar 1 $masters_name masters
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set pins {}
+  foreach scope {leaves tree} {
+    foreach entry [slow_clock_nets $target $scope] {
+      foreach pin [get_pins -of_objects [get_nets [lindex $entry 0]] -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $target && [lsearch -exact $pins $pin] < 0} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set name [get_full_name $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    if {![string match BUF* $master] || $driver eq ""} {
+      puts [format "== clock pin %s at %.1f ps (%s) is left as it is" $name $slew $master]
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    lassign [$inst getLocation] x y
+    set new_x [expr {round(($x + $driver_x) / 2.0)}]
+    set new_y [expr {round(($y + $driver_y) / 2.0)}]
+    $inst setLocation $new_x $new_y
+    dict unset masters [$inst getName]
+    puts [format "== clock pin %s at %.1f ps: %s moved from (%.1f, %.1f) to (%.1f, %.1f), halfway to %s" $name $slew [$inst getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] [get_full_name $driver]]
+    incr moved
+  }
+  puts "== $moved clock buffers moved"
+  return $moved
+}
+
 set names [reported_nets $report]
 set ::clock_tree_built 1
 open_top_corners $input {slow fast}
@@ -103,6 +156,7 @@ if {$timing} {
   set before [net_snapshot]
   set masters [master_snapshot]
   global_route -start_incremental
+  move_slow_clock_buffers 110.0 masters
   # The nets that the repair adds are timed on placement estimates, the others on the extraction read over them, as in the repair round.
   estimate_parasitics -placement
   read_extracted $spef {slow fast}
