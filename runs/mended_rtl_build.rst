@@ -354,3 +354,105 @@ The first ``make measure`` stopped at its IR step, which needs the
 partition's sign-off report and ran before that run had written it; the IR
 step was run again after it. ``make rev-b-margin`` was not run on this
 build.
+
+Correction: the second build's power and ir
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second build's top run passed power and ir only because the partition's
+own run, beside it, had emptied ``build/signoff/band_engine`` and had not yet
+written its power: power noted "the power of band_engine is only what
+Liberty and power.macro_mw state, if anything", and each copy counted with
+no current. The run below counts each copy with the 110.1 mW of the
+partition's run, and ir then fails. The row ``rtsa:ir`` is back in
+``signoff/pending``; ``rtsa:power`` stays removed, since power passes with
+the copies counted.
+
+The top built again at 939975a
+------------------------------
+
+``make route-rtsa THREADS=8 ROUTE_THREADS=12`` from the top's synthesis,
+after the frame unit's change; the partition's databases and views are the
+second build's.
+
+=================  =====  ==============================================================
+top stage          done   result
+=================  =====  ==============================================================
+1_synth            11:07  quiet counts named ``u_frame/g_quiet[i].idle_cycles``
+5_4_place          11:18  36,701 cells
+6_3_grt            11:40  setup -1.72 ps, hold +6.92 ps after the repair on the global
+                          routes
+6_4_route          12:34  0 violations (52 min 54 s, peak 19.0 GB)
+6_4_eco            13:27  setup -5.95 ps, hold -37.18 ps before; 420 port registers
+                          balanced to -29.0 to +29.6 ps with 24 buffers; the tree repair
+                          split ``clknet_leaf_8_clk`` (one sink to ``clkbuf_split_4``);
+                          116 buffers from the design repair, 131 hold buffers; routed to
+                          0 violations
+6_4_last           14:17  setup -10.47 ps, hold -9.34 ps before; 92 cells added or
+                          resized; +7.02 ps and +10.00 ps after (estimates); routed to 0
+                          violations
+final, GDS         14:18  51,117 cells at the top, cell area 7,207.8 um2
+=================  =====  ==============================================================
+
+The flow's report on the final database: setup +7.0 ps (slow), hold +1.6 ps
+at the fast corner on ``frame_strobe`` to ``u_frame/strobe_q`` (27 endpoints
+under 10 ps), clock-pin slew 37.7 ps at TT, port registers at most 30.0 ps
+from the mean, and one slew violation, the input of ``clkbuf_split_4``.
+
+Top sign-off run
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rtsa.toml -j 10 --record``, from 14:26, after the
+partition's run had written its report::
+
+    PASS  equiv        6 of 6 items passed, 82 s
+    FAIL  electrical   7 of 13 items passed, 194 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_split_4/A 0.1279 ns (at most 0.12)
+            (and the same pin at TT and FF, in both modes)
+    PASS  slack        30 of 30 items passed, 200 s
+    PASS  power        4 of 4 items passed, 586 s
+            note: each band_engine counts with the 110.1 mW of its own run
+    PASS  rtl          7 of 7 items passed, 819 s
+    PASS  lvs          7 of 7 items passed, 1218 s
+    FAIL  ir           0 of 2 items passed, 1237 s
+            fail drop/VDD: 3.1849 % (at most 2), 22.3 mV at u_band1 (201.972, 306.549)
+            fail drop/VSS: 3.6279 % (at most 2), 25.4 mV at u_band5 (593.892, 49.203)
+    PASS  mutants      2 of 2 items passed, 1418 s
+    PASS  routing      5 of 5 items passed, 1865 s
+
+The run's drc (on a sampled set of windows), levels and its verdict line had
+not been written when this record was committed, at 15:35; with electrical
+and ir failing, the verdict cannot be better than SIGNOFF FAIL.
+
+- rtl passes with the quiet counts named as in the RTL.
+- electrical: the tree repair of 6_4_eco left its split buffer beside the far
+  sink, on the same input net as the leaf buffer, and timed it on placement
+  estimates; routed, the input wire from ``clkbuf_1_0__f_clk`` (BUFx12) read
+  127.9 ps. A dry run of the last repair stage that sized the driver up to
+  BUFx24 read 125.4 ps, so the wire sets it. ``flow/rtsa/eco_last.tcl`` now
+  moves each clock buffer whose input is over 110 ps on the extraction
+  halfway to its driver (``clkbuf_split_4`` from (395.9, 293.8) to
+  (422.1, 219.8) in its dry run) and routes its nets again. The stage was
+  running again from 14:53 when this record was written.
+- ir: the solver puts each copy's current on one node per strap at the
+  copy's centre (``runs/rtsa_ir_study.rst``), which reads 3.18% and 3.63%; the
+  project's script, which spreads that current along the straps, reads 0.75%
+  (VDD) and 0.69% (VSS) at the top, 1.31% and 1.29% with the partition's share
+  (estimate). The row ``rtsa:ir`` names it as a limit of the tool.
+
+Own checks on this top, beside its sign-off run:
+
+==========================  ========================================================
+check                       result
+==========================  ========================================================
+scan shift, top             SCAN SHIFT PASS, 334 s
+SLVT share                  top 2.1%, partition 1.4%, flat 1.5%
+clock (project's measure)   top insertion 845.7 ps, skew 159.7 ps over both levels
+IR (project's script)       0.75% / 0.69% at the top; 1.31% / 1.29% with the
+                            partition's share (limit 3.0%); estimate
+flat timing                 slow: setup +7.0 ps flat, PASS; hold flat -48.6 ps (top
+                            alone +22.7 ps). Fast: hold flat **-26.9 ps** (top alone
+                            +7.6 ps, partition alone +8.6 ps), FAIL; paths not read
+==========================  ========================================================
+
+``make rev-b-margin`` and the top's four-state simulations were not run on
+this top.

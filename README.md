@@ -29,13 +29,19 @@ deck's 61 sampled windows of 304). A second build from an empty folder
 repeated every partition figure, and the partition's sign-off run on that
 build's database is SIGNOFF PASS again with the same figures. That build's
 top reached its final database, and its sign-off run was SIGNOFF FAIL with
-25 checks passing (setup +3.9 ps, hold +10.0 ps, power 26.0 mW; power and ir
-pass on the new locked limits): rtl failed because synthesis had merged the
-frame unit's array of quiet counts into a memory and renamed its
-flip-flops, and levels because the partition's own run was still running.
-The frame unit now keeps each band's count in its own block (939975a), and
-the top is being built again from synthesis; no sign-off run has judged that
-layout yet (`runs/mended_rtl_build.rst`). The four-state simulations of both
+25 checks passing: rtl failed because synthesis had merged the frame unit's
+array of quiet counts into a memory and renamed its flip-flops, and levels
+because the partition's own run was still running (its power and ir passed
+only because that run had not yet written the partition's power). The frame
+unit now keeps each band's count in its own block (939975a). The top built
+again on it fails sign-off on electrical (one clock buffer input at 127.9 ps
+against 120 ps, which a change to the last repair stage addresses; that
+stage was running again at the time of writing) and on ir, where the
+solver lumps each partition copy's 110.1 mW at its centre (3.18% and 3.63%
+against 2%; the project's script, which spreads that current, reads 0.75%
+and 0.69%, estimate), listed as a limit of the tool; rtl, slack (setup
++7.0 ps), power and the other checks pass (`runs/mended_rtl_build.rst`).
+The four-state simulations of both
 levels on the mended RTL and the scan shift of both levels pass.
 
 The top's figures below are of the third build, whose RTL is from before
@@ -96,7 +102,7 @@ sign-off runs at 496fb15.
 | top detailed route | no violations | 0 after 6_4_route, after the repair round 6_4_eco and after the last repair 6_4_last; routing passes (5 of 5) | `runs/clock_leaf_and_last_repair.rst`; top sign-off run |
 | top LVS, equivalence, rtl, crossings, gate-level simulation, mutants, levels | clean | pass | top sign-off run |
 | top DRC | clean | passes on the deck's 729 of 3,645 windows (912,551 markers in 18 rules that stock blocks also break are not judged) | top sign-off run |
-| top power and static IR drop | 2.0% (3% with the partition's) | third build: sign-off's power and ir open on the locked macro powers; project script, estimate: 0.74% VDD, 0.70% VSS at the top, 1.30% on each rail with the partition's. Second mended build: sign-off's power (26.0 mW at the top) and ir pass on the new limits; project script 0.74% and 0.73%, 1.30% and 1.33% with the partition's (estimate) | `make measure-ir` on the extraction, `runs/top_signoff.rst`; `runs/mended_rtl_build.rst` |
+| top power and static IR drop | 2.0% (3% with the partition's) | third build: sign-off's power and ir open on the locked macro powers; project script, estimate: 0.74% VDD, 0.70% VSS at the top, 1.30% on each rail with the partition's. Top at 939975a: sign-off's power passes with each copy at its own run's 110.1 mW; its ir reads 3.18% VDD and 3.63% VSS with each copy's current lumped at its centre (a limit of the tool, pending row `rtsa:ir`); project script 0.75% and 0.69%, 1.31% and 1.29% with the partition's (estimate) | `make measure-ir` on the extraction, `runs/top_signoff.rst`; `runs/mended_rtl_build.rst` |
 | flat timing, routed netlists | not negative | setup +5.9 ps (slow); hold across the boundary **-0.5 ps at SS** (+1.2 ps at FF) on band 5's `psd_code[12]` to `lane_captured[5][12]`, which the top's run passes at +15.7 ps through the partition's view; inside the partition +11.4 ps (SS) and +8.6 ps (FF); the flat top's input ports **-76.2 ps (SS) and -32.3 ps (FF)**, from a reference register that the flat netlist moves | `make flat-timing`, `runs/top_signoff.rst` |
 | cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
@@ -156,14 +162,17 @@ The main ones are:
   rev B GDS or abstracts and no rev A-to-B delta of touched instances and
   hold-buffer area. The top has no LEF abstract or Liberty view at either
   revision, because the build writes them for the partition only.
-- The top with the mended RTL is not signed off. Its second build's sign-off
-  run failed rtl (synthesis renamed the frame unit's quiet counts, mended in
-  939975a) and levels (run while the partition's run was in progress); its
-  slack, including `scan_en` timed in shift mode, and its power and ir on
-  the new locked limits passed. The top built again on 939975a has no
-  sign-off run yet, and the own checks (scan shift, measure, flat timing)
-  ran on the second build's top only; `make rev-b-margin` has not run on
-  either (`runs/mended_rtl_build.rst`).
+- The top with the mended RTL is not signed off. Built again at 939975a,
+  its sign-off run failed electrical on one clock buffer input (127.9 ps
+  against 120 ps; `flow/rtsa/eco_last.tcl` now moves such a buffer halfway
+  to its driver, and that stage was running again at the time of writing)
+  and ir. Sign-off's ir puts each partition copy's whole current on one node
+  per strap at the copy's centre and reads 3.18% (VDD) and 3.63% (VSS)
+  against 2%; `make measure-ir`, which spreads the copy's current along its
+  straps, stands in for it (0.75% and 0.69% at the top, 1.31% and 1.29% with
+  the partition's share, estimate; `signoff/pending` row `rtsa:ir`,
+  `runs/rtsa_ir_study.rst`). `make rev-b-margin` has not run on the new top
+  (`runs/mended_rtl_build.rst`).
 - Flat timing (third build): one crossing from band 5 (`psd_code[12]`) to the top's
   `lane_captured[5][12]` misses hold by 0.5 ps at SS flat, and passes by
   15.7 ps in the top's run through the partition's timing view. It is not
