@@ -418,10 +418,12 @@ partition's run had written its report::
             fail drop/VSS: 3.6279 % (at most 2), 25.4 mV at u_band5 (593.892, 49.203)
     PASS  mutants      2 of 2 items passed, 1418 s
     PASS  routing      5 of 5 items passed, 1865 s
-
-The run's drc (on a sampled set of windows), levels and its verdict line had
-not been written when this record was committed, at 15:35; with electrical
-and ir failing, the verdict cannot be better than SIGNOFF FAIL.
+    PASS  drc          3 of 3 items passed, 5254 s
+            note: the deck ran on 729 of the die's 3645 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=7207.8 power_mw=687.06 setup_slack_ns=0.007031
+             hold_slack_ns=0.007625 timed_endpoints=36775
+    SIGNOFF FAIL rtsa (not signed off): 27 passed; failed: ir, electrical
 
 - rtl passes with the quiet counts named as in the RTL.
 - electrical: the tree repair of 6_4_eco left its split buffer beside the far

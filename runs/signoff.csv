@@ -13,16 +13,16 @@ band_engine,synth_cells,71742
 band_engine,timed_endpoints,60755
 band_engine,wire_length_um,412864
 rtsa,bench_spectrum_cycles,256
-rtsa,cell_area_um2,7039.41
+rtsa,cell_area_um2,7207.8
 rtsa,core_area_um2,355055
 rtsa,die_area_um2,356403
 rtsa,excepted_endpoints,20657
 rtsa,exceptions,15
-rtsa,hold_slack_ns,0.010014
+rtsa,hold_slack_ns,0.007625
 rtsa,max_delays_ns,10.943
 rtsa,period_ns,0.943
-rtsa,power_mw,25.9897
-rtsa,setup_slack_ns,0.003876
-rtsa,synth_cells,28448
+rtsa,power_mw,687.064
+rtsa,setup_slack_ns,0.007031
+rtsa,synth_cells,29661
 rtsa,timed_endpoints,36775
-rtsa,wire_length_um,528430
+rtsa,wire_length_um,546828

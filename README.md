@@ -39,8 +39,9 @@ against 120 ps, which a change to the last repair stage addresses; that
 stage was running again at the time of writing) and on ir, where the
 solver lumps each partition copy's 110.1 mW at its centre (3.18% and 3.63%
 against 2%; the project's script, which spreads that current, reads 0.75%
-and 0.69%, estimate), listed as a limit of the tool; rtl, slack (setup
-+7.0 ps), power and the other checks pass (`runs/mended_rtl_build.rst`).
+and 0.69%, estimate), listed as a limit of the tool; its run is SIGNOFF FAIL with 27 checks passing, among them rtl, slack
+(setup +7.0 ps, hold +7.6 ps), power (687.1 mW) and levels
+(`runs/mended_rtl_build.rst`).
 The four-state simulations of both
 levels on the mended RTL and the scan shift of both levels pass.
 
