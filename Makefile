@@ -195,10 +195,11 @@ $(BAND)/final/6_final.gds: $(BAND)/final/6_final.def
 	  -rd in_def=$(BAND)/final/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(BAND_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file= \
-	  -rd out_file=$@ \
+	  -rd out_file=$(@:.gds=.part.gds) \
 	  -rd tech_file=$(BAND)/final/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BAND)/logs/6_final_gds.log
+	mv $(@:.gds=.part.gds) $@
 
 # reports at each corner with propagated clocks
 define band_corner_report

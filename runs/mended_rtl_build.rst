@@ -458,3 +458,143 @@ flat timing                 slow: setup +7.0 ps flat, PASS; hold flat -48.6 ps (
 
 ``make rev-b-margin`` and the top's four-state simulations were not run on
 this top.
+
+The last repair stage with the clock buffer move, and the top's sign-off run
+----------------------------------------------------------------------------
+
+``make route-rtsa THREADS=8 ROUTE_THREADS=12`` at 4bcb400 ran the top's last
+repair stage again on the same 6_4_eco database, then fill, the final
+database and GDS. The session ended while the GDS was being written; the
+next session found a GDS cut short at 49.9 MB (klayout: unexpected end of
+file in ``band_engine``), which make took as up to date because it was newer
+than its database. It was removed by hand and written again (17:09, 212.7
+MB). Both GDS rules now write to ``6_final.part.gds`` and rename it at the
+end, so that a run stopped while writing leaves no GDS behind.
+
+=================  =====  ==============================================================
+top stage          done   result
+=================  =====  ==============================================================
+6_4_last           16:12  ``clkbuf_split_4`` (127.9 ps at its input on the extraction)
+                          moved from (395.9, 293.8) to (422.1, 219.8), halfway to
+                          ``clkbuf_1_0__f_clk/Y``; setup -10.47 ps and hold -9.34 ps
+                          before, +7.02 ps and +10.00 ps after (placement estimates on
+                          the changed nets); 93 cells added or resized, 113 nets' wires
+                          destroyed; detailed route 370, 142, 139, 1, 0 violations
+                          (1 h 14 min, peak 24.7 GB); 0 antenna violations
+6_5_fill, final    16:13  51,117 cells at the top, cell area 7,207.8 um2
+GDS                17:09  written again after the cut-short file was removed
+=================  =====  ==============================================================
+
+The flow's report on the final database (``build/rtsa/logs/report_6_final.log``)::
+
+    top cells 51117 (buffers and inverters 28085, SLVT 2.1%), cell area 7207.8 um2
+    setup WNS 7.0 ps, TNS 0.0 ps (slow); hold WNS 1.6 ps (fast), 16.8 ps (slow)
+    slew violations 1, capacitance violations 0
+    data pins above 90 ps of slew (any corner) 0, worst 89.8 ps (wire7839/A)
+    clk slow: 6639 registers, insertion delay mean 845.8 ps, min 793.3, max 894.3, skew 101.0 ps
+    clk slow: 326 port registers, farthest 30.0 ps from the mean (g_seam[1].u_seam/a_im[18]$_DFF_P_)
+    clock-pin slew at typical: worst 37.7 ps (u_registers/table_weight[341]$_DFF_P_/CLK)
+           1.6  frame_strobe -> u_frame/strobe_q$_SDFF_PN0_/D
+
+The report's one slew violation (counted against the Liberty and SDC
+limits with the three corners loaded) was not found again: a session that
+read the same database, SDC and SPEF counted 0 and
+``report_check_types -max_slew -violators`` listed no pin at any corner.
+Sign-off's electrical check below passes every corner in both modes.
+
+Top sign-off run
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rtsa.toml -j 10 --record``, 17:10 to 18:22, with the
+partition's report of the 10:30 run (SIGNOFF PASS on the same partition
+database) in place and no partition run beside it::
+
+    PASS  bench        10 of 10 items passed, 130 s
+    PASS  coverage     4 of 4 items passed, 163 s
+    PASS  electrical   13 of 13 items passed, 218 s
+            slew/func/SS: 0 pins over; worst wire7839/A 0.08979 ns (at most 0.12)
+    PASS  slack        30 of 30 items passed, 224 s
+    PASS  power        4 of 4 items passed, 348 s
+            total: 687.1 mW on the run test=workload, mode func, corner TT
+            note: each band_engine counts with the 110.1 mW of its own run
+    PASS  clocks       16 of 16 items passed, 640 s
+            slew/func/TT: 37.744 ps (at most 60); port_skew/func/SS/clk 0.030033 ns
+            (at most 0.04715)
+    PASS  rtl          7 of 7 items passed, 799 s
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.1849 % (at most 2), 22.3 mV at u_band1 [open: tool: ...]
+            fail drop/VSS: 3.6279 % (at most 2), 25.4 mV at u_band5 [open: tool: ...]
+    PASS  lvs          7 of 7 items passed, 1323 s
+    PASS  mutants      2 of 2 items passed, 1550 s
+            all: 28 of 30 caught (2 others proved equivalent); control: 17 of 20
+    PASS  routing      5 of 5 items passed, 1913 s
+    PASS  drc          3 of 3 items passed, 4279 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: setup_slack_ns=0.007031 hold_slack_ns=0.007625 power_mw=687.06
+             cell_area_um2=7207.8 placed_cells=51117 timed_endpoints=36775
+             clock_skew_ns=0.101668 all_levels_cells=437545
+    SIGNOFF OPEN rtsa (not signed off): 28 passed; open: ir; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+(lock, size, structure, equiv, design, placement, parasitics, corners,
+crossings, grid, gatesim, constrained, exceptions, macros and sdc pass too;
+the full list is in ``build/signoff/rtsa/report.json`` of the run and in
+``runs/signoff.csv``.)
+
+- electrical now passes: the moved buffer's input is no longer among the
+  worst pins, and the worst data pin is ``wire7839/A`` at 89.8 ps (SS).
+- slack per corner: setup +7.0 ps (SS), +135.3 ps (TT), +189.7 ps (FF); hold
+  +22.7 ps (SS), +13.2 ps (TT), +7.6 ps (FF), the same in both modes; shift
+  setup +241.9 ps (SS).
+- ir is the only failing check, and only under the pending row ``rtsa:ir``:
+  the solver puts each copy's current on one node per strap at the copy's
+  centre (``runs/rtsa_ir_study.rst``), and reads the same 3.18% and 3.63% as
+  on the database before the move.
+- mutants: the draw on this RTL has five survivors, #6 and #30 of the 30,
+  #90, #92 and #93 of the 20 control mutants; #93 (the reset of
+  ``chain_out_valid`` dropped in ``u_band3.u_persist``, ``band_persist.sv:294``)
+  is new to the top's list. Reasoning from the RTL, not a proof run: the
+  register differs from the unmutated one only while ``reset_n`` is low,
+  since out of reset both compute ``track_valid[TRACK-1] | chain_in_valid``
+  from the same state, and no other register reads it. Its only reader is
+  band 4's ``chain_in_valid``, which feeds band 4's own ``chain_out_valid``,
+  and that register is held at 0 by band 4's reset, which arrives in the
+  same cycles as band 3's (one distribution stage per band, all of equal
+  depth). The partition's bench, which drives the chain input itself,
+  catches it.
+
+Own checks on this database, beside the sign-off run (17:10 to 18:05, two
+threads each):
+
+==========================  ========================================================
+check                       result
+==========================  ========================================================
+SLVT share                  top 2.1%, partition 1.4%, flat 1.5%
+utilization                 top 66.3% of the L-shaped core with the partitions,
+                            7.8% outside them; partition 59.5%
+clock (project's measure)   top insertion 845.7 ps, skew 160.4 ps over both levels
+IR (project's script)       0.75% VDD / 0.69% VSS at the top; 1.31% / 1.29% with the
+                            partition's 0.56% / 0.60% (limit 3.0%); estimate
+flat timing, slow           setup +7.0 ps flat, PASS; hold flat -57.3 ps on the input
+                            port ``scan_in[11]`` (top alone +22.7 ps); inside the
+                            partition +11.4 ps; across the boundary +6.9 ps (band 5's
+                            ``psd_code[14]`` to ``lane_captured[5][14]``)
+flat timing, fast           hold flat **-33.6 ps** (TNS -2,325.7 ps) on the input
+                            port ``frame_strobe``, FAIL; top alone +7.6 ps, inside
+                            the partition +8.6 ps, across the boundary +2.0 ps (band
+                            0's ``psd_code[7]`` to ``lane_captured[0][7]``)
+scan shift, top             SCAN SHIFT PASS: 16 chains of 93 to 5,926 flops, 326 s
+rev B margin                partition: hold +3.6 ps at 10 ps, 4 slew misses at 90 ps,
+                            4 of 3,312 repairs; top: hold +2.6 ps at 10 ps, 0 slew
+                            misses, 0 of 2,044; REV B MARGIN PASS at both levels
+four-state, top (idle)      FOUR STATE PASS, 448 s
+layout picture              ``runs/img/rtsa_mended_final.png``
+==========================  ========================================================
+
+The flat run's misses are on input ports only: the port budgets count from
+the register nearest the mean clock arrival, and the flat netlist takes the
+partitions' registers into that mean (as on the third build). The crossing
+from band 5 to the top that missed hold by 0.5 ps flat at SS on the third
+build now passes by 6.9 ps; with rev B's 10 ps uncertainty the fast
+corner's crossing (+2.0 ps at 5 ps) would read about -3.0 ps, which the
+hierarchical rev B margin above leaves out.

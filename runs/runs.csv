@@ -70,3 +70,4 @@ mended_rtl_top_route,rtsa,top with the mended RTL through 6_4_route (0 violation
 mended_rtl_second_build,rtsa,both levels rebuilt from an empty build folder; partition stages repeated the first mended build; top through its first repair round on the routed top (6_4_eco: 0 violations; slack columns from its extraction before the repair); last repair round not reached,-16.3,,-35.0,0,0,,35385
 mended_rtl_second_build_final,rtsa,second build final database (6_4_last: 0 violations) and top sign-off run: SIGNOFF FAIL with 25 passed (rtl on renamed quiet counts; levels run while the partition run was in progress; power and ir on their pending rows only),3.9,,10.0,0,0,7039.4,49332
 mended_rtl_rebuild_939975a,rtsa,top built again from synthesis on 939975a (quiet counts in own blocks): sign-off rtl slack power pass; electrical fails on clkbuf_split_4/A 127.9 ps; ir fails on the lumped partition current (tool); slack columns from the flow report on the final database,7.0,0.0,1.6,0,0,7207.8,51117
+mended_rtl_last_repair_4bcb400,rtsa,last repair stage again at 4bcb400 (clock buffer moved halfway to its driver) and top sign-off run: SIGNOFF OPEN with 28 passed (open: ir on its tool row only); slack columns from the sign-off run,7.0,0.0,7.6,0,0,7207.8,51117

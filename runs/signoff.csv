@@ -21,8 +21,8 @@ rtsa,exceptions,15
 rtsa,hold_slack_ns,0.007625
 rtsa,max_delays_ns,10.943
 rtsa,period_ns,0.943
-rtsa,power_mw,687.064
+rtsa,power_mw,687.062
 rtsa,setup_slack_ns,0.007031
 rtsa,synth_cells,29661
 rtsa,timed_endpoints,36775
-rtsa,wire_length_um,546828
+rtsa,wire_length_um,546844

@@ -139,8 +139,9 @@ $(RTSA)/final/6_final.gds: $(RTSA)/final/6_final.odb $(RTSA_BAND_GDS) $(RTSA_FIN
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(RTSA_KIT)/KLayout/asap7.lyt \
 	  --output $(RTSA)/final/rtsa.lyt --lef-files $(RTSA_LEFS) --reference-dir $(RTSA)/final
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rtsa -rd in_def=$(RTSA)/final/6_final.def \
-	  -rd in_files="$(RTSA_LAYOUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(RTSA)/final/rtsa.lyt \
+	  -rd in_files="$(RTSA_LAYOUTS)" -rd seal_file="" -rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(RTSA)/final/rtsa.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RTSA)/logs/6_final_gds.log | sed -n '/ERROR\|WARNING/p'
+	mv $(@:.gds=.part.gds) $@
 
 # reports with clock trees, at every corner
 RTSA_TREE_STAGES := 6_1_cts 6_2_repair 6_3_grt 6_4_route 6_4_eco 6_4_last 6_5_fill

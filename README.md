@@ -10,51 +10,32 @@ spectrogram lines and persistence counts out, and holds the AHB-Lite registers
 that load the tables. The partition is hardened once and placed once per band
 on an L-shaped top outline.
 
-![rtsa routed, six bands](runs/img/rtsa_third_build.png)
+![rtsa routed, six bands](runs/img/rtsa_mended_final.png)
 
-Rev A of the partition is signed off. The top is not: its RTL changed for
-two faults (the quiet rule for table writes and the spectrogram unit's reset
-after a short core reset), and its new layout had routed but had no sign-off
-run yet. Rev B, the ECO revision for hold and transition, is not built, and
-the top has no LEF or Liberty view.
+Rev A of both levels is built with the mended top RTL (the quiet rule for
+table writes and the spectrogram unit's reset after a short core reset) and
+with `scan_en` timed in shift mode (`runs/mended_rtl_build.rst`). The
+partition's sign-off run is SIGNOFF PASS, 28 checks (setup +8.5 ps at SS,
+hold +8.6 ps at FF in both modes, the enable's paths to the SE pins among the
+60,755 timed endpoints; clock-pin slew 49.9 ps at TT against 60 ps; 68,277
+cells against 78,000; VDD 0.65% and VSS 0.76% drop; drc on the deck's 61
+sampled windows of 304). The top's sign-off run is SIGNOFF OPEN: 28 checks
+pass, among them rtl, slack (setup +7.0 ps at SS, hold +7.6 ps at FF), clocks,
+electrical, power (687.1 mW with each partition copy at its own run's
+110.1 mW), lvs, drc (729 of 3,645 windows) and levels, and ir fails only under
+the pending row `rtsa:ir`. That row is a limit of the tool: its solver puts
+each partition copy's current on one node per strap at the copy's centre and
+reads 3.18% (VDD) and 3.63% (VSS) against 2%; the project's `make measure-ir`,
+which spreads that current along the copy's straps, stands in (0.75% and
+0.69% at the top, 1.31% and 1.29% with the partition's share, estimate).
+So neither the top nor the design as a whole is signed off.
 
-Both levels were built again from an empty build folder with the mended RTL
-and with `scan_en` timed in shift mode (`runs/mended_rtl_build.rst`). The
-partition's stages repeated the third build's figures exactly, and its
-sign-off run on the final database is SIGNOFF PASS, 28 checks (setup +8.5 ps
-at SS, hold +8.6 ps at FF in both modes, the enable's paths to the SE pins
-now among the 60,755 timed endpoints; clock-pin slew 49.9 ps at TT against
-60 ps; 68,277 cells against 78,000; VDD 0.65% and VSS 0.76% drop; drc on the
-deck's 61 sampled windows of 304). A second build from an empty folder
-repeated every partition figure, and the partition's sign-off run on that
-build's database is SIGNOFF PASS again with the same figures. That build's
-top reached its final database, and its sign-off run was SIGNOFF FAIL with
-25 checks passing: rtl failed because synthesis had merged the frame unit's
-array of quiet counts into a memory and renamed its flip-flops, and levels
-because the partition's own run was still running (its power and ir passed
-only because that run had not yet written the partition's power). The frame
-unit now keeps each band's count in its own block (939975a). The top built
-again on it fails sign-off on electrical (one clock buffer input at 127.9 ps
-against 120 ps, which a change to the last repair stage addresses; that
-stage was running again at the time of writing) and on ir, where the
-solver lumps each partition copy's 110.1 mW at its centre (3.18% and 3.63%
-against 2%; the project's script, which spreads that current, reads 0.75%
-and 0.69%, estimate), listed as a limit of the tool; its run is SIGNOFF FAIL with 27 checks passing, among them rtl, slack
-(setup +7.0 ps, hold +7.6 ps), power (687.1 mW) and levels
-(`runs/mended_rtl_build.rst`).
-The four-state simulations of both
-levels on the mended RTL and the scan shift of both levels pass.
-
-The top's figures below are of the third build, whose RTL is from before
-the two mends (`runs/top_signoff.rst`). Its sign-off run was SIGNOFF OPEN
-with 27 checks passing (setup +5.9 ps, hold +9.9 ps) and power and ir open
-on the SRAM powers that the locked limits then named. The locked limits
-have since dropped those powers, and power and ir have not yet run on
-them. Flat timing on that build misses hold on input ports, whose budgets it
-counts from a reference that the flat netlist moves, and by 0.5 ps at the
-slow corner on one crossing from band 5 to the top. `make signoff` has not
-been run in one piece from an empty build folder. See the open items and
-`signoff/pending`.
+Rev B, the ECO revision for hold and transition, is not built, and the top
+has no LEF or Liberty view. Flat timing misses hold on the top's input ports,
+whose budgets it counts from a reference that the flat netlist moves; every
+register-to-register path passes flat, the partition boundary by 2.0 ps at
+the fast corner. `make signoff` has not been run in one piece from an empty
+build folder. See the open items and `signoff/pending`.
 
 ## RTL freeze
 
@@ -78,10 +59,10 @@ partition pin are estimates too (flat timing below shows how far).
 The partition's rows come from its sign-off run on the build with the mended
 top RTL (`runs/mended_rtl_build.rst`, where its stages repeated the third
 build's figures). The top's rows, flat timing and the own checks come from
-the third build (`runs/clock_leaf_and_last_repair.rst`, the top's sign-off
-run and own checks in `runs/top_signoff.rst`), whose top RTL is from before
-1ebf73a and 136b8c5. The bench, coverage and mutant rows come from the
-sign-off runs at 496fb15.
+the top with the mended RTL after its last repair stage at 4bcb400, its
+sign-off run (SIGNOFF OPEN, 28 passed) and the own checks beside it
+(`runs/mended_rtl_build.rst`, section "The last repair stage with the clock
+buffer move, and the top's sign-off run").
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -94,25 +75,25 @@ sign-off runs at 496fb15.
 | partition detailed routing | no violations | 0: the second repair round (7_9_eco, 146 violations) with the 77 nets they name routed again (7_10_fix), and the clock leaf stage's nets (7_11_clock) | `runs/mended_rtl_build.rst`, `runs/clock_leaf_and_last_repair.rst` |
 | partition static IR drop | 1.0% (of the 3% split 1% + 2%) | sign-off: VDD 0.65%, VSS 0.76% (macro grid without a halo); project script on the third build's extraction: 0.56% and 0.60% (estimate) | partition sign-off run (SIGNOFF PASS) of `runs/mended_rtl_build.rst`; `make measure-ir`, `runs/top_signoff.rst` |
 | partition LVS, DRC, equivalence, gate-level simulation, power, crossings | clean | all pass (drc on 61 of 304 windows), as do lock, design, placement, grid, bench, coverage, corners, macros, sdc, constrained, exceptions, mutants, routing, electrical, slack and clocks; power 110.1 mW (estimate: typical-only SRAM views) | same run |
-| top setup and hold WNS, routed | not negative | setup +5.9 ps at SS (a seam register pair), hold +9.9 ps, passes at every corner in both modes; the worst hold at SS, +15.7 ps, is band 5's `psd_code[12]` pin to `u_spectrogram/lane_captured[5][12]` | top sign-off run (SIGNOFF OPEN, 27 passed), `runs/top_signoff.rst` |
-| top max data transition | 120 ps | passes at every corner in both modes; worst 89.9 ps (`wire5104/A`, SS) | same run |
-| top clock-pin slew and port registers | 60 ps; skew rule | clocks 16 of 16 pass: worst clock pin 43.0 ps at TT; port registers at most 28.8 ps from the mean at SS (limit 47.15 ps) | same run |
-| top insertion delay and skew (the project's measure) | reported | top registers 797.3 to 892.3 ps (mean 844.7 ps, skew 95.0 ps) at SS on the extraction; the partitions' registers 731.7 to 755.8 ps; skew over both 160.5 ps | `make measure-clock`, `runs/top_signoff.rst` |
-| utilization on the L outline | reported | top 66.2% of the L-shaped core with the partitions, 7.6% outside them; partition 59.5% | same |
-| top global route overflow | none | 0; setup -2.1 ps and hold +6.3 ps after the repair on the global routes | `runs/clock_leaf_and_last_repair.rst`, 6_3_grt |
-| top detailed route | no violations | 0 after 6_4_route, after the repair round 6_4_eco and after the last repair 6_4_last; routing passes (5 of 5) | `runs/clock_leaf_and_last_repair.rst`; top sign-off run |
+| top setup and hold WNS, routed | not negative | setup +7.0 ps at SS (a seam register pair), +135.3 ps at TT, +189.7 ps at FF; hold +7.6 ps at FF, +13.2 ps at TT, +22.7 ps at SS, the same in both modes; shift setup +241.9 ps at SS | top sign-off run (SIGNOFF OPEN, 28 passed), `runs/mended_rtl_build.rst` |
+| top max data transition | 120 ps | passes at every corner in both modes; worst 89.8 ps (`wire7839/A`, SS); the clock buffer input that read 127.9 ps before the last repair stage moved it halfway to its driver is no longer among the worst | same run |
+| top clock-pin slew and port registers | 60 ps; skew rule | clocks 16 of 16 pass: worst clock pin 37.7 ps at TT; port registers at most 30.0 ps from the mean at SS (limit 47.15 ps) | same run |
+| top insertion delay and skew (the project's measure) | reported | top registers 793.3 to 894.3 ps (mean 845.8 ps, skew 101.0 ps) at SS on the extraction; skew over both levels 160.4 ps | `make measure-clock`, flow report on the final database, `runs/mended_rtl_build.rst` |
+| utilization on the L outline | reported | top 66.3% of the L-shaped core with the partitions, 7.8% outside them; partition 59.5% | `make measure`, `runs/mended_rtl_build.rst` |
+| top global route overflow | none | 0; setup -1.7 ps and hold +6.9 ps after the repair on the global routes | 6_3_grt of the top built at 939975a, `runs/mended_rtl_build.rst` |
+| top detailed route | no violations | 0 after 6_4_route, after the repair round 6_4_eco and after the last repair 6_4_last (370, 142, 139, 1, 0 in its passes); routing passes (5 of 5) | `runs/mended_rtl_build.rst`; top sign-off run |
 | top LVS, equivalence, rtl, crossings, gate-level simulation, mutants, levels | clean | pass | top sign-off run |
-| top DRC | clean | passes on the deck's 729 of 3,645 windows (912,551 markers in 18 rules that stock blocks also break are not judged) | top sign-off run |
-| top power and static IR drop | 2.0% (3% with the partition's) | third build: sign-off's power and ir open on the locked macro powers; project script, estimate: 0.74% VDD, 0.70% VSS at the top, 1.30% on each rail with the partition's. Top at 939975a: sign-off's power passes with each copy at its own run's 110.1 mW; its ir reads 3.18% VDD and 3.63% VSS with each copy's current lumped at its centre (a limit of the tool, pending row `rtsa:ir`); project script 0.75% and 0.69%, 1.31% and 1.29% with the partition's (estimate) | `make measure-ir` on the extraction, `runs/top_signoff.rst`; `runs/mended_rtl_build.rst` |
-| flat timing, routed netlists | not negative | setup +5.9 ps (slow); hold across the boundary **-0.5 ps at SS** (+1.2 ps at FF) on band 5's `psd_code[12]` to `lane_captured[5][12]`, which the top's run passes at +15.7 ps through the partition's view; inside the partition +11.4 ps (SS) and +8.6 ps (FF); the flat top's input ports **-76.2 ps (SS) and -32.3 ps (FF)**, from a reference register that the flat netlist moves | `make flat-timing`, `runs/top_signoff.rst` |
-| cells as placed, whole design | about 225,000 | 487,257 (6 x 75,356 + 35,121) | `runs/rebuild.rst`, top 5_4_place report |
+| top DRC | clean | passes on the deck's 729 of 3,645 windows (913,879 markers in rules that stock blocks also break are not judged) | top sign-off run |
+| top power and static IR drop | 2.0% (3% with the partition's) | power passes: 687.1 mW at TT on the workload, each copy at its own run's 110.1 mW (estimate: typical-only SRAM views); sign-off's ir reads 3.18% VDD and 3.63% VSS with each copy's current lumped at its centre (a limit of the tool, pending row `rtsa:ir`); project script 0.75% VDD and 0.69% VSS at the top, 1.31% and 1.29% with the partition's (estimate) | top sign-off run; `make measure-ir` on the extraction, `runs/mended_rtl_build.rst` |
+| flat timing, routed netlists | not negative | setup +7.0 ps (SS); hold across the boundary +2.0 ps at FF (band 0's `psd_code[7]` to `lane_captured[0][7]`) and +6.9 ps at SS; inside the partition +8.6 ps (FF) and +11.4 ps (SS); the flat top's input ports **-33.6 ps (FF) and -57.3 ps (SS)**, from a reference register that the flat netlist moves | `make flat-timing`, `runs/mended_rtl_build.rst` |
+| cells as placed, whole design | about 225,000 | 488,837 (6 x 75,356 + 36,701) | top 5_4_place of the top built at 939975a, `runs/mended_rtl_build.rst` |
 | band count | 6 to 8, nearest 225,000 cells | 6 | `runs/band_count.rst` |
-| SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure-slvt`, `runs/top_signoff.rst` |
-| rev B, an ECO on the routed rev A | hold uncertainty 10 ps at SS and FF, transition 90 ps, hold buffers under 8% of cell area, at most 4% of instances touched, moves of at most 2 um, setup not negative in every mode | **not built**. The margin check times rev A's final databases, each level alone, for hold at FF only and for transition. Partition: hold +3.6 ps at 10 ps, 4 slew misses at 90 ps, so at least 4 repairs of the 3,312 allowed. Top: hold +4.9 ps, 0 slew misses, 0 of 1,959. It leaves out hold at SS and across the partition boundary (the flat crossing above, -0.5 ps at SS at 5 ps, is about -5.5 ps at 10 ps), the hold-buffer area, the moves and setup after the repairs | `make rev-b-margin`, `runs/top_signoff.rst` |
+| SLVT share | at most 35% | 1.4% partition, 2.1% top, 1.5% flat (final databases) | `make measure-slvt`, `runs/mended_rtl_build.rst` |
+| rev B, an ECO on the routed rev A | hold uncertainty 10 ps at SS and FF, transition 90 ps, hold buffers under 8% of cell area, at most 4% of instances touched, moves of at most 2 um, setup not negative in every mode | **not built**. The margin check times rev A's final databases, each level alone, for hold at FF only and for transition. Partition: hold +3.6 ps at 10 ps, 4 slew misses at 90 ps, so at least 4 repairs of the 3,312 allowed. Top: hold +2.6 ps, 0 slew misses, 0 of 2,044. It leaves out hold at SS and across the partition boundary (the flat crossing above, +2.0 ps at FF at 5 ps, is about -3.0 ps at 10 ps), the hold-buffer area, the moves and setup after the repairs | `make rev-b-margin`, `runs/mended_rtl_build.rst` |
 | spectrum period of one band | at most 256 cycles | 256 at the top's sgram port and at the partition | both sign-off runs (bench) |
-| benches | at most 12 runs, under 40 s | partition 8 runs; top 6 runs (22.6 s), among them the tests of the table write after restarts and of the three-edge core reset | partition sign-off run; top `--only bench,coverage,mutants` at 496fb15 |
+| benches | at most 12 runs, under 40 s | partition 8 runs; top 6 runs (32.9 s of simulation), among them the tests of the table write after restarts and of the three-edge core reset | both sign-off runs |
 | coverage | 90% of lines and branches | partition 100% / 100%; top 99.85% / 99.43% | same runs |
-| mutants | 26 of 30 and 14 of 20 caught | partition 30/30 and 20/20; top 28/30 and 18/20 (survivors in the open items) | same runs |
+| mutants | 26 of 30 and 14 of 20 caught | partition 30/30 and 20/20; top 28/30 and 17/20 (survivors in the open items) | same runs |
 
 ## Using the repository
 
@@ -163,31 +144,28 @@ The main ones are:
   rev B GDS or abstracts and no rev A-to-B delta of touched instances and
   hold-buffer area. The top has no LEF abstract or Liberty view at either
   revision, because the build writes them for the partition only.
-- The top with the mended RTL is not signed off. Built again at 939975a,
-  its sign-off run failed electrical on one clock buffer input (127.9 ps
-  against 120 ps; `flow/rtsa/eco_last.tcl` now moves such a buffer halfway
-  to its driver, and that stage was running again at the time of writing)
-  and ir. Sign-off's ir puts each partition copy's whole current on one node
-  per strap at the copy's centre and reads 3.18% (VDD) and 3.63% (VSS)
-  against 2%; `make measure-ir`, which spreads the copy's current along its
-  straps, stands in for it (0.75% and 0.69% at the top, 1.31% and 1.29% with
-  the partition's share, estimate; `signoff/pending` row `rtsa:ir`,
-  `runs/rtsa_ir_study.rst`). `make rev-b-margin` has not run on the new top
-  (`runs/mended_rtl_build.rst`).
-- Flat timing (third build): one crossing from band 5 (`psd_code[12]`) to the top's
-  `lane_captured[5][12]` misses hold by 0.5 ps at SS flat, and passes by
-  15.7 ps in the top's run through the partition's timing view. It is not
-  in the rev B margin count, which is hierarchical, and is the first item
-  for rev B's hold ECO. The flat top's input-port hold misses come from the
-  port budgets' reference register, which the flat netlist moves.
+- The top is not signed off: its sign-off run is SIGNOFF OPEN with ir
+  failing under the pending row `rtsa:ir`, a limit of the tool. Sign-off's
+  ir puts each partition copy's whole current on one node per strap at the
+  copy's centre and reads 3.18% (VDD) and 3.63% (VSS) against 2%;
+  `make measure-ir`, which spreads the copy's current along its straps,
+  stands in for it (0.75% and 0.69% at the top, 1.31% and 1.29% with the
+  partition's share, estimate; `runs/rtsa_ir_study.rst`,
+  `runs/mended_rtl_build.rst`).
+- Flat timing: every register-to-register path passes flat, the partition
+  boundary by 2.0 ps at FF (band 0's `psd_code[7]` to the top's
+  `lane_captured[0][7]`), which at rev B's 10 ps hold uncertainty would read
+  about -3.0 ps. It is not in the rev B margin count, which is hierarchical,
+  and is the first item for rev B's hold ECO. The flat top's input-port hold
+  misses (-33.6 ps at FF, -57.3 ps at SS) come from the port budgets'
+  reference register, which the flat netlist moves.
 - `make signoff` has not been run in one piece from an empty build folder.
   On the second build with the mended RTL the partition's stages took
   3 h 27 min (with the top's detailed route in between on the route lock),
-  and the top reached the end of its first repair round on the routed
-  database an hour after the partition's final database. Its last repair
-  round, GDS, sign-off runs and own checks take about three hours more
-  (2 h 3 min of sign-off runs and own checks on the built tree of the
-  third build), about seven hours in all.
+  and the top reached its final database four hours later across two
+  sessions. The top's last repair stage alone took 1 h 19 min at 4bcb400,
+  its sign-off run 72 min, about eight and a half hours in all
+  (`runs/mended_rtl_build.rst`).
 - The top's scan stage deals the partition chains into its 15 `clk` chains
   at any band count (`flow/rtsa/scan_groups.tcl`), but the eight-band
   grouping has been run only in tclsh on 32 chains, not on an eight-band
@@ -203,13 +181,13 @@ The main ones are:
   `DRT-1231` (a scan flop's SE pin without an access point, on a net that
   the round did not touch); the stage destroys that flop's wires and routes
   again from the start, which costs a whole routing each time. Every repair
-  stage's routing takes the router's full passes, 16 to 63 minutes.
+  stage's routing takes the router's full passes, 16 to 74 minutes.
 - `flow/rtsa/eco_last.tcl` and `flow/band_engine/clock_fix.tcl` repeat
   blocks of the other repair stages; merging them changes every repair
   stage's inputs, so it waits for a build that changes them anyway.
 - The partition places at 75,356 cells against the plan's 28,000, because the
   exact twiddle and correction multipliers at one sample per cycle hold most
-  of it. Six bands (54 SRAMs) give 487,257 cells against the mission's
+  of it. Six bands (54 SRAMs) give 488,837 cells against the mission's
   225,000 cells and 72 SRAMs. Narrower twiddle and correction arithmetic is
   the change to the specification that would bring it back.
 - The locked planned sizes (52,000 and 34,000 cells) are twice the
@@ -217,13 +195,14 @@ The main ones are:
 - Global routing at the top names M8 and M9 with no capacity, because with M7
   as its top layer the router also blocked M7 over the partitions. The cause
   is not understood.
-- Four mutants survive at the top, above its limits (28 of 30 and 18 of 20
+- Five mutants survive at the top, above its limits (28 of 30 and 17 of 20
   caught), and each changes no output that the bench can see. Each lies in
-  one partition copy. A one-off build of the bench that traced every top
-  output in every cycle (not kept in the repository) gave the same trace in
-  all six runs with each mutant on as without, and a copy of the RTL that
-  counted each mutant's trigger showed that the runs reach three of them. The sign-off command's own proofs did not finish
-  on any of the four.
+  one partition copy. For the four that the earlier RTL's draw also held, a
+  one-off build of the bench that traced every top output in every cycle
+  (not kept in the repository) gave the same trace in all six runs with
+  each mutant on as without, and a copy of the RTL that counted each
+  mutant's trigger showed that the runs reach three of them. The sign-off
+  command's own proofs did not finish on any of the five.
   - Bit 7 of the clear value in `u_band0.u_reorder.u_exchange_4`
     (`band_reorder_exchange.sv:30`). `make reorder-clear-proof` proves the
     reorder's outputs equal with and without it whenever reset lasts two
@@ -243,5 +222,11 @@ The main ones are:
     read. The bench runs never trigger it; a separate run with resets during
     a readout pass (also not kept) did, with the same outputs. No proof
     finished.
+  - The reset of `chain_out_valid` dropped in `u_band3.u_persist`
+    (`band_persist.sv:294`). Out of reset the register takes the same value
+    with or without it, and its only reader, band 4's `chain_out_valid`, is
+    held at 0 by band 4's reset in the same cycles. The partition's bench,
+    which drives the chain input itself, catches it. This is reasoning from
+    the RTL; neither a trace nor a proof was run.
 
   The partition's bench catches all 30 and 20.
